@@ -1,0 +1,146 @@
+==========================
+Seaside-STLB design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no
+part in it. Rows R1 to R12 are the findings of that review (*Seaside-STLB plan review*). Rows S1
+to S5 come from the second review, of the rules settled while the protocol models were written.
+Each fix is part of the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
+model properties by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A faulting walk replays its last load while a lookup of the same page matches the MSHR in
+       the read stage. The MSHR frees, and the lookup merges into it a cycle later, so it gets the
+       next page's result or no answer.
+     - high
+     - An MSHR frees only when no lookup in the read or resolve stage has matched it. A resolve
+       match on a finished MSHR takes the held result.
+     - pipeline model: ``mshr_owner_consistent``, deadlock freedom. ``+test=axi_errors``
+       (faulting walk, last replay against a same-page lookup).
+   * - R2
+     - A 2 MB page is splintered into pieces in both banks. An invalidation by VA clears one set,
+       and another piece still hits with the old PPN after ``inv_done``.
+     - high
+     - Entries record their page size. While the splinter flag is set, an invalidation by VA
+       scans every set and matches at each entry's own size.
+     - ``+test=invalidate`` (2 MB and 1 GB pieces in both banks, every piece must walk again).
+   * - R3
+     - A no-fill walk still writes the walk cache, and ``inv_done`` pulses before the loads parked
+       on it are answered with the old result.
+     - high
+     - No-fill also blocks walk-cache writes. ``inv_done`` waits for every MSHR busy at
+       acceptance to free and for its loads to leave the pipeline.
+     - message model: ``no_stale_after_done``. ``+test=invalidate`` (busy walks and parked loads,
+       checked by the reference model).
+   * - R4
+     - The root changes one cycle after a lookup while the registered ``ctx_idle`` still reads
+       high. The walk latches the new root and fills a wrong translation.
+     - high
+     - The root may change only with ``ctx_idle`` high and no lookup in that cycle or the one
+       before.
+     - ``+test=random`` (change at exactly that boundary). The testbench assertion on its context
+       driver is live in every run.
+   * - R5
+     - SRAM contents are random at power-up. Netlist runs see parity errors, duplicate tags and
+       unknown hits, and a core reset leaves old translations valid.
+     - high
+     - After ``core_rst_n`` the block clears all 256 sets of both banks before any ready rises.
+     - netlist runs from random and all-ones starts in sign-off. Four-state X check.
+       ``+test=reset_core``, ``+test=reset_both``.
+   * - R6
+     - A younger hit enters the response flop in the ``fl_valid`` cycle and leaves in the next,
+       so "no dropped ID from the next cycle" cannot hold.
+     - high
+     - No dropped ID from the second cycle after ``fl_valid``. The load/store unit discards one
+       in the first.
+     - ``+test=flush`` (flush in every stage and replay cycle). Models: ``no_flushed_response``.
+   * - R7
+     - With ``NUM_MSHR`` above 8 and one read per AXI ID, some walks have no read in flight.
+     - high
+     - MSHR *i* uses ID *i* mod 8, IDs may be shared, and R beats are routed by an in-order queue
+       per ID.
+     - workload figure ``walks_in_flight_pct`` (at least 100). ``+test=axi_errors`` (R beats in
+       any order across IDs).
+   * - R8
+     - All MSHRs busy. An unassigned entry takes a freed MSHR while a same-page lookup misses the
+       join, and later two MSHRs hold one page.
+     - high
+     - The oldest unassigned entry merge-compares before it takes an MSHR. The bypass covers MSHRs
+       allocated or assigned in this or the previous cycle.
+     - pipeline model: ``one_fillable_mshr_per_page``. RTL assertion
+       ``a_one_fillable_mshr_per_page`` in every run. ``+test=miss_merge`` (all MSHRs busy).
+   * - R9
+     - With the front end in the west third of the die, the south band must hold its logic at 84
+       to 120% density while the west third is nearly empty.
+     - medium
+     - The front end is a strip of about 20 um and the banks move west. Region sizes come from
+       the synthesized areas.
+     - first placement run: density per region and the layout picture in its run record. The
+       floorplan check in CI.
+   * - R10
+     - Ready outputs stay high for a cycle after ``core_rst_n`` falls, and reads outstanding at a
+       core reset return on IDs that new walks reuse.
+     - medium
+     - Ready is low from the first edge that samples the reset until the clear ends. The L2 shares
+       ``core_rst_n``, so no read is outstanding across it.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (handshakes offered in
+       every cycle around the reset).
+   * - R11
+     - The limits bound neither the hit latency nor the insertion delay or skew.
+     - medium
+     - A goal on ``bench_hit_latency_cycles`` (at most 5) is locked. Insertion delay (all sinks,
+       SRAM clock pins included) and skew (flops) are measured by our own clock script, because
+       sign-off counts registers only.
+     - workload figure ``hit_latency_cycles``. Clock script on every routed run, with its run
+       records.
+   * - R12
+     - The cells limit of 100,000 lets the size check pass 150,000 cells.
+     - medium
+     - Not changed. The limit is a ceiling, since synthesis settings alone move the count by half.
+       ``NUM_MSHR`` is set against the planned 50,000.
+     - synthesis cell count in the runs table, from the first synthesis on.
+   * - S1
+     - A by-ASID scan for ASID 1 clears the splinter flag while ASID 2 still has splintered
+       entries. A later invalidation by VA for ASID 2 then clears only one set.
+     - high
+     - The flag clears only at reset or after a full scan that leaves no valid splintered entry
+       in either bank. Every splintered fill sets it.
+     - ``+test=invalidate`` (splinter ASID 2, scan ASID 1, remap and invalidate by VA, every
+       piece walks again).
+   * - S2
+     - A request with a flushed ID waits at a port, is taken later, and is answered although its
+       ID was dropped.
+     - high
+     - A flush drops loads taken up to and including the ``fl_valid`` cycle. The load/store unit
+       withdraws a waiting flushed request in the next cycle, and later transfers are new loads.
+     - ``+test=flush``.
+   * - S3
+     - An MSHR frees in the cycle in which an unassigned entry's merge compare matches it.
+     - high
+     - The free rule also requires that no unassigned entry's compare matches the MSHR in that
+       cycle.
+     - pipeline model: ``mshr_owner_consistent``. ``+test=miss_merge``.
+   * - S4
+     - An older unassigned load and a younger new miss of the same page take two MSHRs.
+     - high
+     - No new miss takes an MSHR while any unassigned entry waits. It parks as unassigned.
+     - pipeline model: ``one_fillable_mshr_per_page``. RTL assertion
+       ``a_one_fillable_mshr_per_page``. ``+test=miss_merge``.
+   * - S5
+     - Unassigned loads are served only when an MSHR frees, so one can wait for ever after a
+       flush leaves an MSHR free.
+     - high
+     - Assignment is by state, in every cycle with a free MSHR and a waiting unassigned entry.
+     - pipeline model: deadlock freedom. ``+test=flush``.
+
+The plan first gave each MSHR three merge comparators. One is enough, because the read stage
+holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank.
