@@ -1,0 +1,18 @@
+// Integrated clock gate for a register group with a common enable
+module stlb_clock_gate
+  import stlb_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

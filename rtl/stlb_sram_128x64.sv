@@ -1,0 +1,28 @@
+// One walk-cache macro: 128 words of 64 bits
+module stlb_sram_128x64
+  import stlb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Keep the macro idle during shift so scan patterns never write it.
+  logic chip_enable;
+
+  assign chip_enable = ce & ~scan_en;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

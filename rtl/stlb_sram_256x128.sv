@@ -1,0 +1,28 @@
+// One STLB way of one bank: 256 sets of 128 bits
+module stlb_sram_256x128
+  import stlb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Keep the macro idle during shift so scan patterns never write it.
+  logic chip_enable;
+
+  assign chip_enable = ce & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
