@@ -8,7 +8,7 @@
 module stlb
   import stlb_pkg::*;
 #(
-  parameter int NUM_MSHR = 8
+  parameter int NUM_MSHR = 12
 ) (
   // clocks and resets
   input  logic        core_clk,
@@ -490,6 +490,7 @@ module stlb
   ) u_walker (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .reset_pin_n     (core_rst_n),
     .scan_en         (scan_en),
     .walk_req_valid  (walk_req_valid),
     .walk_req_ready  (walk_req_ready),
@@ -545,6 +546,7 @@ module stlb
   ) u_invalidate (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .reset_pin_n     (core_rst_n),
     .inv_valid       (inv_valid),
     .inv_ready       (inv_ready),
     .inv_by_asid     (inv_by_asid),

@@ -10,6 +10,7 @@ module stlb_axi_read
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                reset_pin_n,
   input  logic                scan_en,
 
   // PTE read requests
@@ -80,7 +81,9 @@ module stlb_axi_read
       axi_arvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (address_free) begin
+      if (!reset_pin_n) begin
+        axi_arvalid <= 1'b0;
+      end else if (address_free) begin
         axi_arvalid <= skid_valid || request_fire;
       end
       skid_valid <= (skid_valid && !address_free) || skid_load;

@@ -10,6 +10,7 @@ module stlb_invalidate
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         reset_pin_n,
 
   // invalidation port
   input  logic                                         inv_valid,
@@ -147,6 +148,7 @@ module stlb_invalidate
   end
 
   // The last clear write is still presented in the first IDLE cycle, so ready follows a cycle later.
+  // Ready also drops in the cycle after core_rst_n falls, before the registered reset acts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_ready <= 1'b0;
@@ -156,7 +158,7 @@ module stlb_invalidate
       inv_done <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      inv_ready <= (next_state == IDLE) & (state != CLEAR);
+      inv_ready <= (next_state == IDLE) & (state != CLEAR) & reset_pin_n;
       clear_busy <= (state == CLEAR);
       inv_own_banks <= (next_state == CLEAR) | (next_state == DRAIN) | (next_state == SCAN) | (state == CLEAR);
       inv_busy <= (next_state != IDLE) & (next_state != CLEAR);

@@ -374,12 +374,40 @@ module stlb_walk_cache
   logic fill_valid0;
   logic fill_valid1;
 
-  assign fill_match0 = way_match[fill_level_q][0];
-  assign fill_match1 = way_match[fill_level_q][1];
-  assign fill_perr0 = way_perr[fill_level_q][0];
-  assign fill_perr1 = way_perr[fill_level_q][1];
-  assign fill_valid0 = compare_valid[fill_level_q][0];
-  assign fill_valid1 = compare_valid[fill_level_q][1];
+  logic fill_replace;
+
+  // fill level select; code 3 never occurs and reads as level 2
+  always_comb begin
+    case (fill_level_q)
+      2'd0: begin
+        fill_match0 = way_match[0][0];
+        fill_match1 = way_match[0][1];
+        fill_perr0 = way_perr[0][0];
+        fill_perr1 = way_perr[0][1];
+        fill_valid0 = compare_valid[0][0];
+        fill_valid1 = compare_valid[0][1];
+        fill_replace = compare_replace[0];
+      end
+      2'd1: begin
+        fill_match0 = way_match[1][0];
+        fill_match1 = way_match[1][1];
+        fill_perr0 = way_perr[1][0];
+        fill_perr1 = way_perr[1][1];
+        fill_valid0 = compare_valid[1][0];
+        fill_valid1 = compare_valid[1][1];
+        fill_replace = compare_replace[1];
+      end
+      default: begin
+        fill_match0 = way_match[2][0];
+        fill_match1 = way_match[2][1];
+        fill_perr0 = way_perr[2][0];
+        fill_perr1 = way_perr[2][1];
+        fill_valid0 = compare_valid[2][0];
+        fill_valid1 = compare_valid[2][1];
+        fill_replace = compare_replace[2];
+      end
+    endcase
+  end
 
   always_comb begin
     if (fill_match0) begin
@@ -395,7 +423,7 @@ module stlb_walk_cache
     end else if (!fill_valid1) begin
       fill_way = 1'b1;
     end else begin
-      fill_way = compare_replace[fill_level_q];
+      fill_way = fill_replace;
     end
   end
 

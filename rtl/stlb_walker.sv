@@ -11,6 +11,7 @@ module stlb_walker
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                reset_pin_n,
   input  logic                scan_en,
 
   // walk starts
@@ -437,6 +438,7 @@ module stlb_walker
   ) u_axi_read (
     .clk         (clk),
     .rst_n       (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en     (scan_en),
     .req_valid   (|slot_issue),
     .req_ready   (read_ready),
