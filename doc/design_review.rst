@@ -5,7 +5,8 @@ Seaside-STLB design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. Rows R1 to R12 are the findings of that review (*Seaside-STLB plan review*). Rows S1
 to S5 come from the second review, of the rules settled while the protocol models were written.
-Each fix is part of the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
+Rows M1 and M2 are the two faults that the protocol models found afterwards. Each fix is part of
+the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
 .. list-table::
@@ -24,8 +25,9 @@ model properties by name.
      - high
      - An MSHR frees only when no lookup in the read or resolve stage has matched it. A resolve
        match on a finished MSHR takes the held result.
-     - pipeline model: ``mshr_owner_consistent``, deadlock freedom. ``+test=axi_errors``
-       (faulting walk, last replay against a same-page lookup).
+     - both models: ``mshr_owner_consistent`` (a seeded copy of this fault fails it in the
+       message model), deadlock freedom. ``+test=axi_errors`` (faulting walk, last replay against
+       a same-page lookup).
    * - R2
      - A 2 MB page is splintered into pieces in both banks. An invalidation by VA clears one set,
        and another piece still hits with the old PPN after ``inv_done``.
@@ -39,7 +41,7 @@ model properties by name.
      - high
      - No-fill also blocks walk-cache writes. ``inv_done`` waits for every MSHR busy at
        acceptance to free and for its loads to leave the pipeline.
-     - message model: ``no_stale_after_done``. ``+test=invalidate`` (busy walks and parked loads,
+     - both models: ``no_stale_after_done``. ``+test=invalidate`` (busy walks and parked loads,
        checked by the reference model).
    * - R4
      - The root changes one cycle after a lookup while the registered ``ctx_idle`` still reads
@@ -62,7 +64,8 @@ model properties by name.
      - high
      - No dropped ID from the second cycle after ``fl_valid``. The load/store unit discards one
        in the first.
-     - ``+test=flush`` (flush in every stage and replay cycle). Models: ``no_flushed_response``.
+     - ``+test=flush`` (flush in every stage and replay cycle). Both models:
+       ``no_flushed_response``.
    * - R7
      - With ``NUM_MSHR`` above 8 and one read per AXI ID, some walks have no read in flight.
      - high
@@ -74,10 +77,12 @@ model properties by name.
      - All MSHRs busy. An unassigned entry takes a freed MSHR while a same-page lookup misses the
        join, and later two MSHRs hold one page.
      - high
-     - The oldest unassigned entry merge-compares before it takes an MSHR. The bypass covers MSHRs
-       allocated or assigned in this or the previous cycle.
-     - pipeline model: ``one_fillable_mshr_per_page``. RTL assertion
-       ``a_one_fillable_mshr_per_page`` in every run. ``+test=miss_merge`` (all MSHRs busy).
+     - The oldest unassigned entry merge-compares from a head register before it takes an MSHR.
+       The read-stage bypass covers an MSHR that the resolve stage or the head takes in the same
+       cycle, and the registered state covers the cycle before.
+     - both models: ``one_fillable_mshr_per_page`` (a seeded copy without either bypass fails it
+       in the pipeline model). RTL assertion ``a_one_fillable_mshr_per_page`` in every run.
+       ``+test=miss_merge`` (all MSHRs busy).
    * - R9
      - With the front end in the west third of the die, the south band must hold its logic at 84
        to 120% density while the west third is nearly empty.
@@ -128,19 +133,41 @@ model properties by name.
      - high
      - The free rule also requires that no unassigned entry's compare matches the MSHR in that
        cycle.
-     - pipeline model: ``mshr_owner_consistent``. ``+test=miss_merge``.
+     - both models: ``mshr_owner_consistent``. ``+test=miss_merge``.
    * - S4
      - An older unassigned load and a younger new miss of the same page take two MSHRs.
      - high
      - No new miss takes an MSHR while any unassigned entry waits. It parks as unassigned.
-     - pipeline model: ``one_fillable_mshr_per_page``. RTL assertion
+     - both models: ``one_fillable_mshr_per_page``. RTL assertion
        ``a_one_fillable_mshr_per_page``. ``+test=miss_merge``.
    * - S5
      - Unassigned loads are served only when an MSHR frees, so one can wait for ever after a
        flush leaves an MSHR free.
      - high
      - Assignment is by state, in every cycle with a free MSHR and a waiting unassigned entry.
-     - pipeline model: deadlock freedom. ``+test=flush``.
+     - both models: deadlock freedom. ``+test=flush``.
+   * - M1
+     - A walk reads the old PTE and asks for its fill. An invalidation is taken and scans before
+       the bank takes the fill, which then writes the old translation. ``inv_done`` goes out and a
+       later lookup hits the old entry.
+     - high
+     - A fill not yet taken is withdrawn once its MSHR is no-fill, and none is offered in the
+       cycle of the no-fill mark. The bank takes no fill while the invalidation holds the banks,
+       and drops a fill that it took but has not written.
+     - message model: ``no_stale_after_done``. ``+test=invalidate`` (the invalidation taken in
+       every cycle from 2 before to 3 after the walk's last R beat, then a lookup of the page
+       must walk again and get the new PPN).
+   * - M2
+     - The last parked load of a walk is picked for replay, the MSHR frees while the replay is
+       still in the read stage, and the invalidation waiting for it ends before the old
+       translation leaves the pins.
+     - high
+     - The MSHR stays busy while its last replay is in the replay register or in the read stage
+       behind it, so that replay is on the pins at least one cycle before ``inv_done``.
+     - pipeline model: ``no_stale_after_done``. ``+test=invalidate`` (the leaf R beat released
+       in the acceptance cycle or up to 2 cycles later, and the old response must come strictly
+       before ``inv_done``).
 
-The plan first gave each MSHR three merge comparators. One is enough, because the read stage
-holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank.
+The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
+the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL
+adds a second comparator per MSHR for the unassigned head.

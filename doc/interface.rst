@@ -224,7 +224,7 @@ In the lookup rows, N is 0, 1 or 2, and each port has its own copy of every sign
      - 1
      - core_clk
      - out 610 ps
-     - read data ready
+     - read data ready, high whenever the core side is out of reset
    * - ``axi_rid``
      - in
      - 3
@@ -284,7 +284,7 @@ In the lookup rows, N is 0, 1 or 2, and each port has its own copy of every sign
      - 12
      - pclk
      - in 5 ns
-     - byte address, bits 1:0 ignored
+     - byte address, bits 1:0 must be 0
    * - ``pwdata``
      - in
      - 32
@@ -343,7 +343,8 @@ Once valid is high, the load/store unit holds it and the payload until the reque
 only exception is a request whose ID a flush has dropped, which is withdrawn (see `Flush`_).
 ``lkN_req_ready`` comes from a flop and does not depend on the valid in the same cycle. It is low
 while the port queue is full, during reset and the clear after it, and while the parked-load
-buffer has too few free entries for every lookup that could still miss.
+buffer has too few free entries for every lookup that could still miss (the admission rule of
+the *Seaside-STLB specification*).
 
 Responses
 ---------
@@ -360,11 +361,12 @@ meaningful only with ``lkN_rsp_valid``.
    * - Case
      - Latency from the request cycle (cycle 0)
    * - hit, no contention
-     - 4 cycles, at most 5
+     - exactly 4 cycles (the limit is 5)
    * - hit behind a bank collision or a replay of its port
-     - one more cycle for each select slot lost
+     - one more cycle for each select slot lost, so two colliding lookups take 4 and 5
    * - miss
-     - the walk, then a replay, which takes about 3 cycles after the walk is done
+     - 8 cycles after the transfer of the walk's last R beat, when no older replay is waiting,
+       and one more cycle for each further load parked on the walk
    * - miss that meets a finished walk of its page
      - 4 cycles, with the held result
 
@@ -392,28 +394,36 @@ Invalidation
 ============
 
 An invalidation is taken at an edge at which ``inv_valid`` and ``inv_ready`` are both high, and
-the core holds it and its payload until then. Only one runs at a time, and ``inv_ready`` stays low
-from the cycle after a transfer until its ``inv_done`` has pulsed. Every invalidation gets exactly
-one ``inv_done`` pulse, in the order they were taken.
+the core holds it and its payload until then. Only one runs at a time. ``inv_ready`` is low from
+the cycle after a transfer and rises again in the cycle in which its ``inv_done`` pulses, so the
+next invalidation can be taken at the end of that cycle. Every invalidation gets exactly one
+``inv_done`` pulse, in the order they were taken.
 
-From the cycle after ``inv_done``, no response carries a translation that the invalidation
-removed, and no walk uses a walk-cache entry from before it. Responses before that, to loads taken
-before ``inv_done``, may carry the old or the new translation. The core changes a page table entry
-before it presents the invalidation that covers it.
+No response in the cycle of ``inv_done`` or later carries a translation that the invalidation
+removed, and no walk that starts after the transfer uses a walk-cache entry from before it.
+Responses before the cycle of ``inv_done`` may carry the old or the new translation. The core
+changes a page table entry before it presents the invalidation that covers it.
+
+Counting the transfer cycle as cycle 0, ``inv_done`` comes in the cycle given below when no walk
+was busy at the transfer. Otherwise it comes at the earliest in the cycle after the last such
+walk has answered all its parked loads, and never before the cycle below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 50 50
 
    * - Kind
-     - Time to ``inv_done`` (planned)
-   * - by VA, splinter flag clear
-     - a few cycles, plus the wait for walks busy at acceptance
+     - ``inv_done`` in cycle
+   * - by VA, splinter flag clear, no entry cleared
+     - 9
+   * - by VA, splinter flag clear, an entry cleared
+     - 10
    * - by VA with the splinter flag set, or by ASID
-     - about 260 cycles for the scan, plus the wait for walks busy at acceptance
+     - 264, plus one for every set in which an entry is cleared (at most 520)
 
-Lookups wait in their queues while the invalidation holds the banks, so ``lkN_req_ready`` can fall
-during a scan.
+The invalidation holds both banks from cycle 1 until its last STLB write, so lookups wait in their
+queues and ``lkN_req_ready`` can fall during a scan. A walk busy at the transfer completes and
+answers its parked loads, but fills nothing, and the next miss of its page walks again.
 
 Context
 =======
@@ -422,8 +432,8 @@ Context
 The core may change it only in a cycle in which ``ctx_idle`` is high and in which it presented no
 lookup in that cycle or the one before. Both signals are registered, and this rule covers the two
 cycles that a lookup needs to show up in ``ctx_idle``. A root change made otherwise has no defined
-outcome. ``ctx_idle`` is high when no lookup is in a queue or stage, no walk is active, no MSHR is
-busy and no load is parked.
+outcome. ``ctx_idle`` is high when no lookup is in a queue, a stage or the replay lane, no walk is
+active, no MSHR is busy and no load is parked.
 
 AXI4 read master
 ================
@@ -431,8 +441,9 @@ AXI4 read master
 The block reads single 8-byte beats with the fixed attributes in the port table. MSHR *i* reads
 with ``axi_arid`` = *i* mod 8, so several reads may share an ID when ``NUM_MSHR`` is above 8. The
 L2 must return the reads of one ID in order. Reads of different IDs may return in any order. The
-block never writes. Up to ``NUM_MSHR`` reads can be outstanding. The L2 shares ``core_rst_n``, so no
-read is outstanding across a core reset.
+block never writes. Up to ``NUM_MSHR`` reads can be outstanding. Every R beat is taken in the cycle
+it is offered, because ``axi_rready`` is high whenever the core side is out of reset. The L2
+shares ``core_rst_n``, so no read is outstanding across a core reset.
 
 APB and registers
 =================
@@ -440,11 +451,30 @@ APB and registers
 Accesses
 --------
 
-The APB slave runs on ``pclk`` and hands each access to core_clk with a four-phase handshake, so
-``pready`` stays low for a few wait states (about 5 pclk cycles, planned). An access to an
-unmapped address ends with ``pslverr`` = 1 and read data 0. A write to a read-only register
-changes nothing and ends without an error. While the core side is in reset, every access ends
-with ``pslverr`` = 1, read data 0 and no effect.
+The APB slave runs on ``pclk`` and hands each access to core_clk with a four-phase handshake,
+so ``pready`` stays low for several wait states. The access phase lasts as follows with a 10 ns
+``pclk`` and a 1.111 ns ``core_clk``, and other clock ratios change these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Access-phase cycles, ``pready`` high in the last
+   * - normal
+     - 5
+   * - first access after ``presetn``
+     - 6
+   * - refused because the core side is in reset
+     - 2
+
+An access ends with ``pslverr`` = 1, read data 0 and no effect when its address is not in the map
+or when ``paddr[1:0]`` is not 0. A write to a read-only register (PERR_LOG, STATUS, EVENT k)
+changes nothing and ends without an error, and a read of CLEAR returns 0 without an error. While
+the core side is in reset, every access ends with ``pslverr`` = 1, read data 0 and no effect.
+``pslverr`` is high only together with ``pready``. ``prdata`` is meaningful only with ``pready``,
+reads 0 after a write or an error, and otherwise holds the last read data (0 after
+``presetn``).
 
 Register map
 ------------
@@ -513,11 +543,13 @@ Fields
    * - INJECT
      - 0
      - STLB
-     - flip the data parity of the next STLB fill, clears when that fill is written
+     - flip the data parity of the next STLB fill, clears when that fill is written (a dropped
+       fill leaves it set)
    * - INJECT
      - 1
      - WC
-     - flip the parity of the next walk-cache fill, clears when that fill is written
+     - flip the parity of both words (tag and pointer) of the next walk-cache fill, clears when
+       that fill is written
    * - PERR_LOG
      - 31
      - VALID
@@ -567,14 +599,24 @@ Fields
      - SPLINTER
      - the sticky splinter flag
 
-PERR_LOG holds the first error until it is cleared. A walk-cache set has 7 bits, so SET[7] is 0
-for it.
+A write to INJECT sets both bits to the written value, and wins over a fill that would clear a
+bit in the same cycle. STATUS[1] is high from the cycle after an invalidation is taken until the
+cycle of its ``inv_done``.
+
+PERR_LOG holds the first error until it is cleared, and any later error sets OVERFLOW. When an
+STLB and a walk-cache error come in the same cycle, the STLB error is logged and OVERFLOW is set.
+When both STLB banks report in one cycle into an empty log, bank 0 is logged and OVERFLOW is not
+set. An error
+in the cycle in which CLEAR[0] acts becomes the new first error. A walk-cache set has 7 bits, so
+SET[7] is 0 for it. Which reads report errors is stated in the *Seaside-STLB specification*.
 
 Event counters
 --------------
 
-Counters count only while CTRL.CNT_EN is set. Where two events of one kind happen in one cycle
-(two banks), the counter adds both.
+Counters count only while CTRL.CNT_EN is set. Where several events of one kind happen in one
+cycle (two banks, or several loads dropped by one flush), the counter adds them all. A counter
+shows an event a few core_clk cycles after it happens, and an event in the cycle before CLEAR[1]
+acts may be lost.
 
 .. list-table::
    :header-rows: 1
@@ -587,9 +629,9 @@ Counters count only while CTRL.CNT_EN is set. Where two events of one kind happe
    * - 1
      - STLB hits
    * - 2
-     - misses
+     - misses at the resolve stage, including those that take a held walk result
    * - 3
-     - merges into a busy MSHR
+     - merges into a busy MSHR, and misses that take a held walk result
    * - 4
      - walks started
    * - 5
@@ -599,13 +641,14 @@ Counters count only while CTRL.CNT_EN is set. Where two events of one kind happe
    * - 7
      - PTE reads
    * - 8
-     - parity errors found by lookups, both units
+     - parity errors reported by both units (see PERR_LOG)
    * - 9
      - invalidations accepted
    * - 10
-     - replays
+     - replays presented at the select stage
    * - 11
-     - loads dropped by a flush
+     - loads dropped by a flush in the port queues, the lookup stages and the replay lane (loads
+       dropped from the parked-load buffer are not counted)
 
 Resets at the ports
 ===================
@@ -620,29 +663,35 @@ R the first one at which it is sampled high again. The pclk side follows the sam
 
    * - Output
      - Seen at the ports
-   * - ``lkN_req_ready``, ``inv_ready``
-     - low from edge A until the clear after reset has ended, about 260 cycles after edge R
-       (planned)
-   * - ``axi_arvalid``, ``axi_rready``
-     - low from edge A until edge R
+   * - ``inv_ready``
+     - low from edge A, high again from edge R + 257, when the clear after reset has ended
+   * - ``lkN_req_ready``
+     - low from edge A, high again from edge R + 258
+   * - ``axi_arvalid``
+     - low from edge A until the first PTE read after the reset
+   * - ``axi_rready``
+     - low from edge A + 1, high again from edge R + 1
    * - ``lkN_rsp_valid``, ``inv_done``
-     - may still pulse in the cycle after edge A, low from the next edge until the first response
+     - may still pulse in the cycle after edge A, low from edge A + 1 until the first response
    * - ``ctx_idle``
-     - high from the second edge after A until the first lookup
+     - low from edge A + 1, high from edge R + 1 until the first lookup
    * - ``pready``, ``pslverr``, ``prdata``
      - low from the pclk edge after the first one at which ``presetn`` is sampled low, until the
        first access
 
-A transfer taken at edge A is dropped by the reset and gets no response. The testbench waits for
+Edge A + 1 is the edge after edge A, and so on. A lookup or invalidation taken at edge A is
+dropped by the reset and gets no response or ``inv_done``. The testbench waits for
 ready after reset and does not count cycles. The minimum lengths are 32 core_clk cycles for
 ``core_rst_n`` and 4 pclk cycles for ``presetn``.
 
 After ``core_rst_n`` ends, the pclk side learns of it through a synchronizer. An access that starts
 within 3 pclk cycles after edge R may end either normally or with ``pslverr`` and no effect. One
 that starts later is carried out, even while the clear runs. An access in progress when
-``core_rst_n`` falls ends with ``pslverr``, and whatever it wrote is reset anyway. An access in
-progress when ``presetn`` falls is abandoned. A write in it has taken effect once or not at all,
-and reads have no side effect. The first access after ``presetn`` ends is carried out normally.
+``core_rst_n`` falls ends with ``pslverr``, or completes normally if its answer crossed before the
+pclk side saw the reset. Whatever it wrote is reset anyway. An access in progress when
+``presetn`` falls is abandoned. A write in it has taken effect once or not at all, and reads
+have no side effect. The first access after ``presetn`` ends is carried out normally, with one
+more wait state.
 
 Where requests meet
 ===================
@@ -660,10 +709,11 @@ Where requests meet
      - At most one per bank is selected, so at least one waits. Two complete per cycle when the
        heads use both banks.
    * - a lookup and a fill of one set
-     - The fill holds the bank while it reads and writes, and no lookup is selected for that bank
-       then. A lookup that read the set before the write misses and takes the walk's held result,
-       since the MSHR stays busy until no read or resolve stage has matched it. A later lookup hits.
-       The answer is the same translation either way.
+     - The fill holds the bank in the cycle of its read and in the cycle of its write three
+       cycles later, and no lookup is selected for that bank then. A lookup that read the set
+       before the write misses and takes the walk's held result, since the MSHR stays busy until
+       no read or resolve stage has matched it. A later lookup hits. The answer is the same
+       translation either way.
    * - a lookup and a replay of the same port
      - The replay takes the port's select slot and the queue head waits one cycle. The port never
        gets two responses in one cycle.
@@ -679,17 +729,22 @@ Where requests meet
        walks.
    * - two misses to one page in consecutive cycles
      - The second matches the first's MSHR through the bypass and merges. With no MSHR free, both
-       park as unassigned and are assigned together. There is exactly one walk.
+       park as unassigned. The first to become the head takes an MSHR, and the other joins it when
+       its own turn as head comes. There is exactly one walk.
+   * - two misses in one cycle and one free MSHR
+     - The miss of bank 0 takes it and the miss of bank 1 parks as unassigned. With two or more
+       free, bank 0 takes the lowest and bank 1 the highest.
    * - an invalidation and a busy walk
      - The walk is marked no-fill. It completes and answers its parked loads with its result, which
        may be old, but fills nothing. A later miss to that page starts a new walk. ``inv_done``
-       waits until the walk has freed and its loads have been answered.
+       comes at the earliest in the cycle after the last of those responses.
    * - an invalidation and lookups in flight
      - Lookups already past the select stage complete and may return the old translation. Queued
        lookups wait for the banks and see the cleared entries.
    * - an invalidation and a fill
-     - A fill already begun finishes before the scan reads its set, so the scan clears it if it
-       matches. A fill not yet begun is dropped, because its walk is now no-fill.
+     - A fill that the bank took but has not written when the invalidation is taken is dropped,
+       and a fill not yet taken is withdrawn, because its walk is now no-fill. Either way the
+       walk's loads are answered and the next miss of the page walks again.
    * - two invalidations back to back
      - The second waits with ``inv_ready`` low until the first's ``inv_done``. Each gets its own
        ``inv_done``, in order.
@@ -712,3 +767,12 @@ Where requests meet
    * - walk-cache parity error
      - That way counts as a miss at its level, so the walk reads the PTE from the L2 instead. The
        result is correct, and the error is logged (unit 1, level, way, set) and counted.
+   * - parity errors in several places in one cycle
+     - At most one error per unit is logged in a cycle, bank 0 before bank 1 and, in the walk
+       cache, level 4 before 3 before 2 and way 0 before way 1. ``EVENT 8`` counts one per STLB
+       bank and one for the walk cache.
+   * - a walk-cache lookup and a walk-cache fill
+     - The lookup takes the macros, and the fill waits. A fill that is still waiting when the
+       next PTE of its walk returns is dropped.
+   * - a misaligned APB address
+     - ``paddr[1:0]`` not 0 ends the access with ``pslverr``, read data 0 and no effect.

@@ -60,8 +60,9 @@ without contention raises ``lkN_rsp_valid`` in cycle 4. The limit is 5 cycles.
      - read
      - The four way macros of the bank return the set. Each way compares its tag, ASID and valid
        bit and checks both parity bits at its macro, and the hit way is selected. The MSHR file
-       compares the VPN and ASID against every MSHR of this bank, with a bypass for an MSHR
-       allocated or assigned in this cycle or the one before.
+       compares the VPN and ASID against every busy MSHR of this bank that is not no-fill, as
+       registered, with a bypass for an MSHR that the resolve stage of the same bank or the
+       unassigned head takes in this cycle.
    * - 3
      - resolve
      - A hit goes to the port's response register. A miss that matches a finished MSHR takes its
@@ -73,16 +74,26 @@ without contention raises ``lkN_rsp_valid`` in cycle 4. The limit is 5 cycles.
 A replay travels in its own lane through the read and resolve stages and needs no bank, so it
 never waits for an SRAM. Because the replay takes its port's select slot, a port never gets two
 responses in one cycle. Two lookups complete per cycle when they pick different banks, and one
-when they collide.
+when they collide. Two lookups that collide in one cycle are answered in cycles 4 and 5.
 
 Admission
 ---------
 
-A miss must always find a parked-load entry. The arbiter therefore admits a lookup only while
-the parked-load buffer has a free entry for every lookup that could still miss, counting the port
-queues, the select, read and resolve stages and the three handshakes that may happen in the
-current cycle. At most 15 lookups can be in flight this way, against 32 entries, so the ready
-outputs fall only once more than 17 entries hold waiting loads.
+A miss must always find a parked-load entry. The ready outputs are flops, and the arbiter sets
+them for the next cycle only while
+
+``parked_free_count >= queued + ready + read + resolve + 3``
+
+where ``queued`` is the number of requests in the three port queues, ``ready`` the number of
+ready outputs high in this cycle, ``read`` and ``resolve`` the lookups in those stages of both
+banks, and the 3 stands for the handshakes that the next cycle may bring. A port whose ready is
+high holds at most one request, so the right-hand side is at most 13 (two per port, four stage
+slots and three).
+
+``parked_free_count`` comes from a register in the parked-load buffer. It counts the entries
+written in the cycle before as taken, but entries freed by a replay or a flush in that cycle
+only one cycle later, so it can read low and never high. For example, with 19 entries taken and none freed in
+the cycle before, the count reads 13 and every port stays ready.
 
 Miss handling
 =============
@@ -94,21 +105,35 @@ the *Seaside-STLB architecture*. A page here always means a 4 KB VPN with its AS
 Merge and allocation
 --------------------
 
-1. A miss merges into a busy MSHR with the same VPN and ASID that is not marked no-fill.
+1. A miss merges into a busy MSHR with the same VPN and ASID that is not marked no-fill. The
+   match comes from the read-stage compare, and the merge happens only if that MSHR is still
+   not no-fill in the resolve cycle. Otherwise the miss is treated as unmatched.
 2. Otherwise, if no unassigned entry waits in the parked-load buffer and an MSHR is free, the
-   miss allocates it and its walk starts.
+   miss allocates it and its walk starts. Bank 0 takes the lowest free MSHR and bank 1 the
+   highest. With only one MSHR free and a miss in each bank, bank 0 takes it and the miss of
+   bank 1 parks as unassigned.
 3. Otherwise the miss parks as unassigned. The entry holds the VPN and ASID. Note that a new
    miss never takes an MSHR while any unassigned entry waits, whatever its age. Without this,
    an older unassigned load and a younger new miss of the same page could take two MSHRs.
 
+Walks start in MSHR order, lowest index first, one per cycle, and the walker always takes a
+start because it keeps one walk slot per MSHR.
+
 Assignment
 ----------
 
-Assignment is decided by state, not by an event. In every cycle in which an MSHR is free and at
-least one unassigned entry waits, the oldest unassigned entry runs the merge compare. It joins a
-matching busy MSHR if there is one, and otherwise takes the free MSHR. Unassigned entries of the
-same page join it, in the same cycle or through the merge compare in a later cycle. An
-unassigned load therefore never waits for an MSHR to free while another one is already free.
+Assignment is decided by state, not by an event. Every cycle, the parked-load buffer picks the
+oldest unassigned entry into a head register. In the next cycle the head runs a merge compare
+of its own against every busy MSHR that is not no-fill. It joins a match if there is one,
+otherwise it takes the lowest free MSHR, and otherwise it stays in the head register and tries
+again in the following cycle. The compare runs whenever an unassigned entry exists, whether or
+not an MSHR is free, so an unassigned load never waits for an MSHR to free while another one is
+already free. Further unassigned entries of the same page become the head in later cycles, one
+per cycle, and join the MSHR through the same compare.
+
+A waiting head keeps its place. An older unassigned entry that parks while the head waits is
+assigned after it, so assignment follows age as of the pick, not strict age. Order of
+assignment has no effect on the responses, because replays are ordered separately.
 
 At most one MSHR that is not no-fill holds a given page. The RTL asserts this as
 ``a_one_fillable_mshr_per_page``.
@@ -116,25 +141,39 @@ At most one MSHR that is not no-fill holds a given page. The RTL asserts this as
 Result, replay and free
 -----------------------
 
-A walk that did not fault and is not no-fill fills the STLB. The fill reads the set and then
-writes the way that already holds the tag, else a way with a parity error, else an invalid way,
-else a pseudo-random way, so a set never holds a tag twice.
+A walk that did not fault and is not no-fill fills the STLB. Only one fill is in flight in the
+whole block, and the MSHR file offers the finished walks in MSHR order. The bank of ``VPN[0]``
+takes the fill when neither bank has a fill running and no invalidation or clear holds the
+banks. It reads the set in the next cycle and writes three cycles after the read, and it holds
+the bank only in those two cycles, so lookups use the bank in between. A bank therefore takes
+at most one fill every 5 cycles. The write goes to the way that already holds the tag, else the
+lowest way with a parity error, else the lowest invalid way, else a pseudo-random way, so a set
+never holds a tag twice. The way checks of the fill read are registered before the choice.
+
+A fill that the bank has not yet taken is withdrawn as soon as its MSHR is no-fill, and no fill
+is offered in the cycle in which an invalidation marks the MSHRs no-fill. A withdrawn fill
+counts as written.
 
 The loads parked on a finished walk replay with its result, one per cycle for the whole block,
-oldest first among all loads whose walk is done. A lookup that meets a finished MSHR at the
-resolve stage takes the held result as its response.
+oldest first among all loads whose walk is done. The MSHR file picks the replay one cycle ahead
+into a replay register, whose output is the replay at the select stage. A replay whose ID a
+flush names in that cycle is dropped there. A lookup that meets a finished MSHR at the resolve
+stage takes the held result as its response.
 
 An MSHR frees in the cycle in which all of these hold:
 
 * its walk is done,
-* its fill has been written, or none is needed,
+* its fill has been written, withdrawn or dropped, or none is needed,
 * no parked load points to it,
 * no lookup in the read or resolve stage has matched it,
-* no unassigned entry's merge compare matches it in that cycle.
+* the unassigned head does not match it in that cycle,
+* its last replay is neither in the replay register nor in the read stage of the replay lane.
 
-The last two conditions close two races. A lookup that matched in the read stage would
+The fourth and fifth conditions close two races. A lookup that matched in the read stage would
 otherwise merge a cycle later into an MSHR that has already moved on to another page. An
-unassigned entry that matches in the same cycle would otherwise join a freed MSHR.
+unassigned head that matches in the same cycle would otherwise join a freed MSHR. The last
+condition keeps the MSHR busy until its last response is on its way out, which the invalidation
+relies on (see `Invalidation`_).
 
 Flush
 -----
@@ -158,53 +197,78 @@ load queue's next attempt at 0x11 hits.
 Invalidation
 ------------
 
-An invalidation is accepted when ``inv_valid`` and ``inv_ready`` are high. On acceptance it
-clears every walk-cache valid bit, marks every busy MSHR no-fill and records which MSHRs were
-busy. A no-fill walk still answers its parked loads, but writes nothing into the STLB or the walk
-cache, and no miss merges into it. A fill that the bank had already begun completes before the
-scan reads its set. A fill that had not begun is dropped, since its MSHR is now no-fill.
+An invalidation is accepted when ``inv_valid`` and ``inv_ready`` are high, which is cycle 0
+below. In cycle 1 it clears every walk-cache valid bit, marks every busy MSHR no-fill and records
+which MSHRs are busy, and the walker marks every active walk no-fill. A no-fill walk still
+answers its parked loads, but writes nothing into the STLB or the walk cache, and no miss merges
+into it or takes its held result.
 
-The invalidation then clears the matching STLB entries, and it holds both banks while it does
-so (lookups wait in their queues).
+From cycle 1 the invalidation holds both banks, so no lookup is selected and no fill starts
+(lookups wait in their queues). A fill that the bank took earlier but has not yet written is
+dropped, because the scan may already have passed its set. Its walk is no-fill by then and
+``fill_done`` still pulses, so the MSHR frees normally and the next miss of that page walks
+again. A fill that the bank has not taken is withdrawn, as described above.
+
+The scan waits four cycles and reads its first set in cycle 5. At that point it decides how
+much to scan.
 
 * By ASID (``inv_by_asid`` = 1), it scans all 256 sets of both banks and clears every entry of
   that ASID.
-* By VA and ASID, it clears the entry of that tag and ASID in the one set and bank of the VPN.
-  While the splinter flag is set, it scans all sets instead and clears every entry of that ASID
-  whose tag matches at the entry's own page size.
+* By VA and ASID, it reads only set ``VPN[8:1]`` of bank ``VPN[0]`` and clears the matching
+  entries there.
+* By VA and ASID while the splinter flag is set at that point, it scans all sets of both banks
+  and clears every matching entry of that ASID.
 
-Matching at the page size works as follows. A 4 KB entry matches when its tag equals
-``VPN[35:9]`` in the set and bank of the VPN. A 2 MB entry matches when its tag equals
-``VPN[35:9]`` in any set, because the 512 pieces of one 2 MB page share ``VPN[35:9]`` and are
-spread over every set of both banks. A 1 GB entry matches when tag bits [26:9] equal
-``VPN[35:18]``. Entries found with a parity error during a scan are cleared too.
+Every set passes a read, a compare and a write. A new set is read every cycle unless a write
+needs the banks in that cycle, and one write clears the chosen ways of a set in both banks.
+Entries found with a parity error are cleared too, whatever their ASID. The banks are released
+when the last write is done, and lookups and fills go on while ``inv_done`` waits for the MSHRs.
 
-The splinter flag is sticky. Every fill of a splintered entry sets it. It is cleared only by
-``core_rst_n`` or at the end of a full scan (by ASID or by VA) that, after its own clears, found
-no valid splintered entry left in either bank. A by-ASID scan for one ASID therefore leaves the
-flag set while another ASID still has pieces in the STLB.
+A VA matches each entry at that entry's own page size, in the one-set case as well. A 4 KB
+entry matches when its tag equals ``VPN[35:9]`` in the set and bank of the VPN. A 2 MB entry
+matches when its tag equals ``VPN[35:9]`` in any set, because the 512 pieces of one 2 MB page
+share ``VPN[35:9]`` and are spread over every set of both banks. A 1 GB entry matches when tag
+bits [26:9] equal ``VPN[35:18]``.
 
-``inv_done`` pulses once the scan is complete, every MSHR that was busy at acceptance has freed,
-and the loads answered from those MSHRs have left the pipeline. Because the last replay of an
-MSHR leaves the parked-load buffer up to three cycles before its response reaches the pins,
-``inv_done`` comes at least three cycles after the last of those MSHRs frees. From the cycle
-after ``inv_done`` no response carries a translation from before the invalidation. Loads
-accepted before ``inv_done`` may still get the old translation up to that point. Only one
-invalidation runs at a time.
+The splinter flag is sticky. Every splintered fill that is written sets it. It is cleared only by
+``core_rst_n`` or at the end of a full scan (by ASID or by VA) after which no valid splintered
+entry is left in either bank. A splintered fill in the same cycle wins over the clear. A by-ASID scan for one ASID therefore
+leaves the flag set while another ASID still has pieces in the STLB.
+
+``inv_done`` pulses in the cycle after the scan has ended and every recorded MSHR has freed, and
+only one invalidation runs at a time. What makes this safe is the last free condition of
+`Result, replay and free`_. Take the last load parked on a walk that was busy at acceptance, and
+let the MSHR file pick it for replay in cycle *P*. It is in the replay register in *P* + 1, in
+the read stage of the replay lane in *P* + 2 and in its resolve stage in *P* + 3, so the MSHR
+frees at the end of *P* + 3 at the earliest. The response is on the pins in *P* + 4, and
+``inv_done`` can rise in *P* + 5 at the earliest. Lookups that were past the select stage at
+acceptance, or took a held result in cycle 1, are answered by cycle 4, and the earliest
+``inv_done`` is in cycle 9. Every response that carries a translation from before the
+invalidation therefore leaves the pins strictly before ``inv_done``, and none comes in the cycle
+of ``inv_done`` or later. Before that cycle, a response may carry the old or the new
+translation. The times from the handshake to ``inv_done`` are given in *Seaside-STLB ports and
+registers*.
 
 Parity
 ------
 
 Every STLB entry has a parity bit over the tag half (tag, ASID, valid, size) and one over the
 data half (PPN, attributes). Parity is even, so the all-zero entry is good. Every walk-cache
-word has a parity bit as well. A way with a parity error counts as invalid for the lookup, so
-the lookup misses and walks again, and the fill then replaces that way. The error is logged in
-``PERR_LOG`` (unit, bank or level, way, set), and ``EVENT 8`` counts it. Only lookup reads of the
-STLB and walk-cache lookups log and count errors. Fill reads and scan reads do not.
+word has an even parity bit of its own. A way with a parity error counts as invalid for the
+lookup, so the lookup misses and walks again, and the fill then replaces that way. Errors are
+logged in ``PERR_LOG`` (unit, bank or level, way, set) and counted by ``EVENT 8`` as follows.
 
-Setting ``INJECT[0]`` flips the data parity of the next STLB fill, and ``INJECT[1]`` flips the
-parity of the next walk-cache fill. Each bit clears itself when its fill has been written. This
-lets the testbench reach both error paths from the ports.
+* STLB lookup reads report an error, at most one per bank and cycle (the lowest way with an
+  error). Fill reads and scan reads never report. When both banks report in one cycle,
+  ``EVENT 8`` counts both and the log takes the error of bank 0.
+* The walk cache checks a way only while its valid bit is set. Its lookups and the read that a
+  walk-cache fill makes to choose its way both report, at most one error per cycle, the first in
+  level order (4, 3, 2) and then in way order.
+
+Setting ``INJECT[0]`` flips the data parity of the next STLB fill that is written, and
+``INJECT[1]`` flips the parity of both words (tag and pointer) of the next walk-cache fill. Each
+bit clears itself when its fill has been written, so a dropped STLB fill leaves ``INJECT[0]``
+set. This lets the testbench reach both error paths from the ports.
 
 Page walk
 =========
@@ -247,12 +311,23 @@ tagged with the rest of the key and the ASID. A way is a tag macro and a pointer
 the valid bits are flops. Note that the walk cache is tagged by ASID and not by root, so the
 core must invalidate by ASID before it reuses an ASID with a different table.
 
+A walk-cache fill reads the set of its level and then writes the way that already holds its
+tag, else a way with a parity error, else an invalid way, else the way named by the set's
+replacement bit. That bit changes only on fills and points at the way filled less recently.
+Lookups take the macros ahead of fills, and one fill runs at a time, lowest MSHR first. A fill
+that has not been taken yet is dropped when the next PTE of its walk returns first, and an
+invalidation drops a fill in progress together with the valid bits.
+
+With ``CTRL.WC_EN`` low, every walk starts at the root, and the walker neither looks up nor
+fills the walk cache. The entries stay as they are, and an invalidation still clears them.
+
 The root is ``ctx_root_ppn``, latched when the walk starts. The address of a PTE is
 ``{table_ppn, index, 3'b000}``, 52 bits. Every PTE read is a single 8-byte AXI beat
 (``arlen`` 0, ``arsize`` 3, ``arburst`` INCR, ``arcache`` 4'b1111, ``arprot`` 3'b011). MSHR *i*
 reads with ID *i* mod 8. Reads of one ID return in order, and an in-order queue of MSHR numbers
 per ID routes each R beat to its walk, so up to ``NUM_MSHR`` reads are in flight whatever
-``NUM_MSHR`` is. After each non-leaf PTE of levels 4, 3 and 2 that did not fault, the walk writes
+``NUM_MSHR`` is. Every R beat is accepted, because a walk has at most one read outstanding.
+After each non-leaf PTE of levels 4, 3 and 2 that did not fault, the walk writes
 the walk cache, unless it is no-fill. The walker never writes PTEs.
 
 For example, a 4 KB page with no walk-cache hit takes four reads. With a level 2 hit it takes one.
@@ -379,7 +454,8 @@ Clear after reset
 The SRAM contents are unknown at power-up. When ``core_rst_n`` ends, the block writes the
 all-zero entry (valid 0, good parity) into all four ways of every set of both banks, one set per
 cycle in both banks at once, which takes 256 cycles. ``STATUS[2]`` is high and every core_clk
-ready output is low until it ends. Walk-cache valid bits are flops and reset directly. The
+ready output is low until it ends, and the exact cycles at the ports are given in
+*Seaside-STLB ports and registers*. Walk-cache valid bits are flops and reset directly. The
 registers are usable during the clear.
 
 What each reset does
@@ -397,7 +473,8 @@ may be asserted alone at any time, or both together in any order.
      - ``presetn`` alone
      - Both
    * - Lookups, walks, parked loads, invalidation
-     - Dropped without a response. The L2 shares the reset, so no read is outstanding.
+     - Dropped without a response, including a request taken in the cycle in which
+       ``core_rst_n`` falls at the pin. The L2 shares the reset, so no read is outstanding.
      - Continue undisturbed.
      - Dropped.
    * - STLB contents
@@ -409,10 +486,11 @@ may be asserted alone at any time, or both together in any order.
      - Kept.
      - Back to reset values.
    * - APB side
-     - Keeps running. An access in progress, or one that starts while the core side is down,
-       ends with ``pslverr`` and has no lasting effect.
-     - Reset. An access in progress is abandoned, and a write in it has taken effect once or
-       not at all.
+     - Keeps running. An access that starts while the core side is down ends with ``pslverr``.
+       One in progress completes if its answer crossed before the reset was seen, and
+       otherwise ends with ``pslverr``. Nothing it wrote survives the reset.
+     - Reset. An access not yet handed to core_clk is dropped. One already handed over is
+       carried out and its answer discarded, so a write in it takes effect once or not at all.
      - Reset.
    * - Minimum length
      - 32 core_clk cycles
@@ -423,21 +501,21 @@ The minimum lengths follow from what each reset must clear.
 
 * Inside core_clk, two cycles are enough. The reset is registered at the first edge and resets
   every control flop at the second, and every stage's valid bit has a reset, so no pipeline
-  needs to drain. The core side of the APB handshake (its request synchronizer and the
-  acknowledge flop) resets with the rest.
-* The APB side must also see the core reset, because a request that it still holds would
-  otherwise be taken as new when the core side comes up. The registered core reset crosses into
-  pclk through a two-flop synchronizer, and the APB side needs three pclk edges (two
-  synchronizer stages and its state machine) to end the access with ``pslverr`` and drop its
-  request. That is at most 30 ns plus two core_clk cycles, about 32.2 ns. 32 core_clk cycles are
-  35.6 ns, so the request is low before the core side leaves reset, and the core side then
-  samples it low.
-* ``presetn`` is registered at the first pclk edge and resets the APB logic at the second,
-  which drops the request. The core side sees the request fall within three core_clk cycles and
-  drops its acknowledge one cycle later, about 4.4 ns in all, well inside one pclk period. The
-  two pclk edges after that flush the acknowledge synchronizer, so at the end of the fourth cycle
-  both sides of the handshake are idle. The acknowledge synchronizer resets to 1, so the APB
-  side also waits until it has really seen the acknowledge low before it starts a new request.
+  needs to drain.
+* The APB side must see the core reset, because an access in flight would otherwise wait for
+  an acknowledge that never comes. It learns of the reset from ``core_ready``, a core_clk flop
+  that is low for the whole reset and crosses into pclk through a two-flop synchronizer. 32
+  core_clk cycles are 35.6 ns, longer than three pclk periods, so the synchronizer samples the
+  low level cleanly whatever the phase. The APB side then ends the access with ``pslverr`` and
+  drops its request. After the reset the request synchronizer on the core side starts at 1,
+  and the core side takes a request only once it has seen the request low, so a request left
+  high across the reset never executes. 32 cycles also cover every core pipeline (about 6
+  cycles from port queue to response) and each direction of the handshake (3 cycles).
+* ``presetn`` is registered at the first pclk edge and resets every pclk flop at the second, and
+  4 cycles give margin. A request already handed to core_clk is carried out within 5 core_clk
+  cycles, long before ``presetn`` ends. The acknowledge synchronizer resets to 1, so after the
+  reset the APB side starts nothing until it has seen the acknowledge low, and a late
+  acknowledge is never taken for a new access.
 
 Clocks and modes
 ================
@@ -497,10 +575,41 @@ neither writes nor reads a macro.
 Crossings
 ---------
 
-Only the APB handshake and the core reset status cross between the clocks. The request and the
-acknowledge each pass a two-flop synchronizer. The address, write data and read data cross only
-while the synchronized request or acknowledge holds them, so they are stable when sampled. Every
-crossing path is bounded at one core_clk period (1.111 ns).
+Only the APB handshake and the core reset status cross between the clocks. The request, the
+acknowledge and ``core_ready`` each pass a two-flop synchronizer (``stlb_sync``), which resets
+synchronously from the registered reset of its own clock. The address, write data and read data
+cross only while the synchronized request or acknowledge holds them, and they are loaded two
+synchronizer edges after it rises, so they have settled for more than a period when sampled.
+Every crossing path is bounded at one core_clk period (1.111 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 38
+
+   * - From
+     - Signal
+     - To
+     - Scheme
+   * - pclk
+     - ``request``
+     - core_clk
+     - synchronizer, reset value 1
+   * - core_clk
+     - ``acknowledge``
+     - pclk
+     - synchronizer, reset value 1
+   * - core_clk
+     - ``core_ready``
+     - pclk
+     - synchronizer, reset value 0
+   * - pclk
+     - ``request_addr``, ``request_write``, ``request_wdata``
+     - core_clk
+     - loaded into the command registers while the synchronized request is high
+   * - core_clk
+     - ``response_rdata``, ``response_error``
+     - pclk
+     - loaded into ``prdata`` and ``pslverr`` while the synchronized acknowledge is high
 
 Clock budget
 ------------
@@ -567,16 +676,39 @@ eight macros. We fix them in the RTL until placed timing at SS is within 5% of t
 Sizing
 ======
 
-``NUM_MSHR`` is the only sizing parameter. It may be 6 to 12 and is planned at 8. Each MSHR
-costs about 1,000 cells (the entry, its walk state, one 51-bit merge comparator and its share
-of the ID queues). After the first synthesis at 8 it is set to bring the cell count nearest
-50,000:
+``NUM_MSHR`` is the only sizing parameter, and it may be 6 to 12. The plan started at 8 with
+about 1,000 cells an MSHR, and set the value after the first synthesis to bring the cell count
+nearest 50,000:
 
 ``NUM_MSHR = min(12, max(6, 8 + round((50,000 - N8) / 1,000)))``
 
-where N8 is the cell count at 8. For example, 46,700 cells at 8 gives ``NUM_MSHR`` = 11. One
-merge comparator per MSHR is enough, because the read stage holds at most one lookup per bank
-and an MSHR's ``VPN[0]`` names its bank.
+where N8 is the cell count at 8. The first synthesis (slow corner, registers kept) gave the
+counts below, which include the 20 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_MSHR``
+     - Cells
+     - SLVT share
+   * - 8
+     - 37,331
+     - 0.6%
+   * - 10
+     - 41,110
+     -
+   * - 12
+     - 43,526
+     - 0.8%
+
+An MSHR costs about 1,550 cells, more than planned. With N8 = 37,331 the rule gives 21, and
+with the measured cost it would give 16. Both are clamped to 12, which is therefore the value
+of ``NUM_MSHR`` and the default of the RTL. The SLVT share stays far below the 32% limit.
+
+Each MSHR has two comparators, one against the read-stage lookup of its own bank and one against
+the unassigned head. One read-stage comparator per MSHR is enough, because the read stage holds
+at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank.
 
 Floorplan
 =========
@@ -589,8 +721,9 @@ the standard cells after scan plus the macros, at 52% starting utilization:
 
 ``A_core = (A_cells + A_macros) / 0.52``, width ``W = sqrt(A_core / 2)``, height ``H = 2 W``
 
-The figures below are planned, from the cell estimate. After the first synthesis the measured
-cell area replaces them, and the outline is then frozen at RTL freeze.
+The figures below are planned, from the cell estimate. The floorplan script computes the
+outline by this rule from the synthesized cell area and the macros at 52%, and the outline is
+frozen at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -859,8 +992,8 @@ A transaction-level reference model predicts every response (PPN, attributes, fa
 the page tables held by the L2 model, with the walk, fault, splintering and attribute rules
 above. It checks that every accepted load that was not flushed gets exactly one response, that no
 response carries a flushed ID from the second cycle after ``fl_valid``, that the loads parked on
-one walk replay oldest first, and that no old translation is seen after ``inv_done``. Responses
-to loads accepted before ``inv_done`` may be old or new. The testbench changes a page table
+one walk replay oldest first, and that no old translation is seen in the cycle of ``inv_done`` or
+later. Responses before that cycle may be old or new. The testbench changes a page table
 entry only together with an invalidation, or for pages not yet looked up, as the core would.
 
 Runs
@@ -881,7 +1014,8 @@ Runs
    * - ``+test=flush``
      - a flush in every stage and every replay cycle, flushed requests waiting at a port
    * - ``+test=invalidate``
-     - by ASID and by VA, splintered 2 MB and 1 GB pages, busy walks, back-to-back invalidations
+     - by ASID and by VA, splintered 2 MB and 1 GB pages, busy walks, back-to-back invalidations,
+       and the two cases of `Model results`_
    * - ``+test=parity``
      - STLB and walk-cache parity errors by injection, the error log and counter
    * - ``+test=axi_errors``
@@ -930,10 +1064,27 @@ of the limits file.
 Assertions
 ----------
 
-The RTL asserts ``a_one_fillable_mshr_per_page``: no two MSHRs that are not no-fill hold the same
-page. It is live in every run. The testbench asserts that its context driver changes
-``ctx_root_ppn`` only when allowed. Every other rule of this document is checked by the reference
-model at the ports.
+The RTL holds these assertions, and they are live in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Assertion
+     - Rule
+   * - ``a_one_fillable_mshr_per_page``
+     - no two busy MSHRs that are not no-fill hold the same page
+   * - ``a_parked_room``
+     - a miss that parks always finds a free entry, and two in one cycle find different ones
+   * - ``a_no_overflow``
+     - no handshake into a full port queue
+   * - ``a_one_source``
+     - a port's response register takes at most one of bank 0, bank 1 and the replay lane
+   * - ``a_one_hit``
+     - at most one way of a set hits, for lookups and fill reads
+
+The testbench asserts that its context driver changes ``ctx_root_ppn`` only when allowed. Every
+other rule of this document is checked by the reference model at the ports.
 
 Other checks
 ------------
@@ -961,4 +1112,108 @@ freedom. ``make model`` runs them outside CI. Each counterexample becomes a test
 Model results
 -------------
 
-The results of both models, and what each leaves out, are recorded here after the models run.
+Both models have two MSHRs, two pages, two versions of each translation, one page-table write,
+one invalidation, one flush and two load IDs. The pipeline model adds two parked entries, which
+is all that two IDs can fill. The figures are from ``make model`` on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - message
+     - 10,086,878
+     - 148 s
+     - pass
+   * - pipeline
+     - 570,234
+     - 23 s
+     - pass
+   * - pipeline, three IDs and three parked entries
+     - 10.3 million (safety)
+     - 163 s (safety)
+     - safety pass, liveness not finished in 5 minutes
+
+Every property holds in both committed configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - Property
+     - Meaning
+     - Models
+   * - ``no_stale_after_done``
+     - no response carries a translation replaced before an invalidation once its ``inv_done``
+       is out
+     - both
+   * - ``no_flushed_response``
+     - no response for a flushed ID from the cycle in which the registered flush acts
+     - both
+   * - ``oldest_first_replay``
+     - the replayed entry is older than every other entry whose walk is done
+     - pipeline
+   * - ``one_fillable_mshr_per_page``
+     - two busy MSHRs that are not no-fill never hold one page
+     - both
+   * - ``mshr_owner_consistent``
+     - a parked or merging load's MSHR is busy and holds its page
+     - both
+   * - deadlock freedom
+     - from every state, a state in which no load waits can be reached
+     - both
+
+A flush may also come when nothing waits, so the liveness check cannot hide a stuck load behind a
+flush. The three-ID run is too slow for ``make model``, which uses two IDs, so deadlock freedom
+with three IDs is unchecked. To show that the models can fail, two bugs were seeded in copies
+outside the repository. A free rule that ignores a merge on its way fails
+``mshr_owner_consistent`` in the message model within 6,037 states (review case R1). Without the
+bypass for an MSHR taken by the unassigned head, or for one allocated by the resolve stage, the
+pipeline model fails ``one_fillable_mshr_per_page`` (review case R8).
+
+The models found two faults in the rules as first written. Both are fixed in the rules above.
+
+1. Fill taken after the scan (message model). A walk reads the old PTE, finishes and asks for
+   its fill. The invalidation is accepted and scans before the bank takes the fill, which then
+   writes the old translation. The MSHR frees, ``inv_done`` goes out, and a later lookup hits the
+   old entry. The fix is that a fill not yet taken is withdrawn once its MSHR is no-fill and
+   counts as written, and that no fill is offered in the cycle of the no-fill mark or taken
+   while the invalidation holds the banks. The model lets a fill that the bank took earlier
+   write before the scan reaches its bank. The RTL drops such a fill instead, which has the
+   same effect as a withdrawal.
+2. MSHR freed under its last replay (pipeline model). The last parked load of a walk is picked
+   for replay, which removes its entry. The MSHR frees in the next cycle while the replay is
+   still in the read stage, the invalidation waiting for it completes, and the replay leaves
+   with the old translation no earlier than ``inv_done``. The fix is that the MSHR stays busy
+   while its last replay is in the replay register or in the read stage behind it.
+
+Each fault is a case of ``+test=invalidate``.
+
+1. A load of page A misses and its walk starts. The testbench then changes the leaf PTE of A,
+   and presents an invalidation by VA of A so that it is accepted from 2 cycles before to 3
+   cycles after the last R beat of the walk, in every such cycle. After ``inv_done`` a lookup of
+   A must walk again and return the new PPN.
+2. A load X of page A misses and its walk starts. The testbench changes the leaf PTE of A and
+   holds the leaf R beat, presents an invalidation by VA of A, and releases the beat in the
+   acceptance cycle or up to 2 cycles later, optionally with a second load of A in that window.
+   The response to X with the old PPN must come strictly before the cycle in which ``inv_done``
+   is high.
+
+Some rules were settled while the pipeline model was written, and the sections above state them:
+the head register of the oldest unassigned entry, the merge at resolve only into an MSHR that is
+still not no-fill, and the scope of the read-stage bypass.
+
+The models leave out these parts, which the testbench covers at the ports.
+
+* The select stage, the port queues, the arbiter and the response registers. A lookup enters the
+  pipeline model at the read stage, and the admission rule is taken as given, so the parked-load
+  buffer never overflows.
+* Address bits beyond the page, ASIDs (a page stands for a VPN and ASID pair), splintered pages,
+  and in the pipeline model the invalidation by one page. The message model reduces the walk
+  cache to one entry per page that holds the whole path.
+* Walker back-pressure. The walker takes one start a cycle and never stalls.
+* Parity errors, the APB side, resets and the clear after reset.
+* Wrap of load IDs. Age follows the index.
