@@ -1,0 +1,117 @@
+# Seaside-STLB build: synthesis, layout stages, checks and sign-off
+
+.DEFAULT_GOAL := final
+THREADS ?= 8
+SYNTH_DIR ?= build/stlb
+RESULTS := $(SYNTH_DIR)
+LOGS := $(RESULTS)/logs
+REPORTS := $(RESULTS)/reports
+PYTHON_EXE ?= python3
+export THREADS
+export RESULTS_DIR := $(abspath $(RESULTS))
+
+include $(wildcard tools/*.mk)
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
+PLATFORM := build/platform
+FLOW_COMMON := flow/settings.tcl flow/rc.tcl $(wildcard constraints/*) $(PLATFORM)/asap7_tech_m7.lef
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds the sha256 of
+# the inputs, so new dates alone, or a rerun upstream that gives the same checkpoint, cost nothing.
+# $(1) checkpoint, $(2) script, $(3) inputs, $(4) command that runs the script
+define stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@stamp=$$(cat $(3) $(FLOW_COMMON) | sha256sum | cut -c1-64); \
+	if [ -f $(RESULTS)/$(1).odb ] && [ "$$(cat $(RESULTS)/$(1).stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(RESULTS)/$(1).stamp; \
+	  echo "$(1): $(2), log in $(LOGS)/$(1).log"; \
+	  $(or $(4),$(PNR_RUN)) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	  echo $$stamp > $(RESULTS)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: floorplan pdn place-global place cts route eco final gds picture signoff ci-flow checks \
+	check-layers clock-report utilization check-floorplan
+
+floorplan: synth
+	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb flow/pdn.tcl)
+
+PLACE_INPUTS := $(RESULTS)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl scripts/utilization.tcl
+
+place-global: export PLACE_STOP = global
+place-global: pdn
+	$(call stage,4_1_global,flow/place.tcl,$(PLACE_INPUTS),$(PNR_CI_RUN))
+
+place: pdn
+	$(call stage,4_place,flow/place.tcl,$(PLACE_INPUTS))
+
+cts: place
+	$(call stage,5_cts,flow/cts.tcl,$(RESULTS)/4_place.odb flow/cts.tcl)
+
+route: cts
+	$(call stage,6_route,flow/route.tcl,$(RESULTS)/5_cts.odb flow/route.tcl)
+
+eco: route
+	$(call stage,7_eco,flow/eco.tcl,$(RESULTS)/6_route.odb flow/eco.tcl)
+
+final: eco
+	$(call stage,final,flow/final.tcl,$(RESULTS)/7_eco.odb flow/final.tcl)
+	@$(MAKE) --no-print-directory gds
+
+# GDS merge in KLayout with the trimmed technology
+gds:
+	@stamp=$$(cat $(RESULTS)/final.def flow/gds_merge.py $(PLATFORM)/asap7_m7.lyt | sha256sum | cut -c1-64); \
+	if [ -f $(RESULTS)/final.gds ] && [ "$$(cat $(RESULTS)/final.gds.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "final.gds: up to date"; \
+	else \
+	  cells=$$(echo 'source $(PLATFORM)/platform.tcl; puts [join $$::platform(cell_gds)]' | tclsh); \
+	  klayout -zz -rd def_file=$(RESULTS)/final.def -rd lyt=$(PLATFORM)/asap7_m7.lyt -rd "cells=$$cells" \
+	    -rd out=$(RESULTS)/final.gds -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }; \
+	  echo $$stamp > $(RESULTS)/final.gds.stamp; \
+	fi
+
+# Pictures of each checkpoint that has a DEF
+picture:
+	@for stage in 2_floorplan 3_pdn 4_place final; do \
+	  if [ -f $(RESULTS)/$$stage.def ]; then \
+	    PICTURE_DEF=$(RESULTS)/$$stage.def PICTURE_PNG=$(REPORTS)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	      openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$$stage.log 2>&1 \
+	      && echo "picture: $(REPORTS)/$$stage.png" || { tail -5 $(LOGS)/picture_$$stage.log; exit 1; }; \
+	  fi; \
+	done
+
+# Own checks
+check-layers: final
+	$(PYTHON_EXE) scripts/check_layers.py $(RESULTS)/final.gds $(PLATFORM)/asap7_m7.map
+
+clock-report: route
+	@status=0; for corner in ss tt ff; do \
+	  CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORTS)/clock_report_$$corner.txt 2>/dev/null || { tail -20 $(LOGS)/clock_report_$$corner.log; status=1; }; \
+	done; exit $$status
+
+utilization: place
+	$(PNR_RUN) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1 || { tail -20 $(LOGS)/utilization.log; exit 1; }
+	@cat $(REPORTS)/utilization.txt
+
+check-floorplan: place-global
+	CHECK_CHECKPOINT=4_1_global $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+	  || { tail -30 $(LOGS)/check_floorplan.log; exit 1; }
+	@cat $(REPORTS)/check_floorplan.txt
+
+checks: check-layers clock-report utilization check-floorplan
+
+# CI: through global placement, with the floorplan check, equivalence and the early sign-off
+ci-flow: place-global check-floorplan
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESULTS)/4_1_global.v
+	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
+
+signoff: final checks
+	signoff run signoff/stlb.toml

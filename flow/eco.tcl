@@ -1,0 +1,70 @@
+# Scripted ECO on the routed database: incremental repair of what is left
+source [file join [file dirname [info script]] settings.tcl]
+load_checkpoint 6_route
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $::results/7_eco.spef
+  read_spef $::results/7_eco.spef
+}
+extract_for_timing
+
+set report $reports/7_eco.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: setup and hold met, nothing to repair"
+  write_checkpoint 7_eco
+  exit
+}
+
+# Placement as routed, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Wires of every net at a new, resized or moved cell are rerouted
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $route_iterations
+filler_placement $fill_masters
+global_connect
+
+extract_for_timing
+set file [open $report a]
+puts $file "after the ECO, [dict size $touched] nets rerouted"
+close $file
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+
+write_checkpoint 7_eco

@@ -1,0 +1,51 @@
+# Placement: scan swap, global placement, scan stitch, timing-driven placement and repair
+source [file join [file dirname [info script]] settings.tcl]
+load_checkpoint 3_pdn
+
+source $root/flow/scan_swap.tcl
+set_max_fanout $max_fanout [current_design]
+
+# First placement, for the stitch
+global_placement -density $place_density
+source $root/flow/scan_stitch.tcl
+
+# Timing-driven placement
+estimate_parasitics -placement
+global_placement -timing_driven -incremental -density $place_density
+
+# CI stops here, with a legal copy of the global placement for the checks and the early sign-off
+if {[setting_from_env PLACE_STOP ""] eq "global"} {
+  detailed_placement
+  write_checkpoint 4_1_global
+  write_verilog -remove_cells $tap_master $results/4_1_global.v
+  report_checks -path_delay max -format end > $reports/4_1_global_checks.txt
+  check_setup -verbose > $reports/4_1_global_setup.txt
+  if {[file size $reports/4_1_global_setup.txt] > 0} {
+    error "constraints leave unclocked or unconstrained pins, see $reports/4_1_global_setup.txt"
+  }
+  exit
+}
+
+# Repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+set report $reports/4_place.txt
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
+
+write_checkpoint 4_place
+write_verilog -remove_cells $tap_master $results/4_place.v
+
+# Density by region, reported here and held to its limit by the utilization check
+catch {source $root/scripts/utilization.tcl} message
+puts $message

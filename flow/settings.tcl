@@ -1,0 +1,202 @@
+# Layout settings of the stlb block, by stage
+
+# paths
+set root [file normalize [file join [file dirname [info script]] ..]]
+set kit $::env(FLOW_HOME)/platforms/asap7
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set platform [setting_from_env PLATFORM_DIR $root/build/platform]
+set results [setting_from_env RESULTS_DIR $root/build/stlb]
+set reports [setting_from_env REPORTS_DIR $results/reports]
+set netlist [setting_from_env SYNTH_NETLIST $results/1_synth.v]
+set sdc_func [setting_from_env SDC_FUNC $root/constraints/stlb_func.sdc]
+set rc_file [setting_from_env RC_FILE $root/flow/rc.tcl]
+set threads [setting_from_env THREADS 8]
+file mkdir $results $reports
+
+# technology
+set design stlb
+set tech_lef $platform/asap7_tech_m7.lef
+set cell_lefs [lmap vt {R L SL} { string cat $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram7_128x64}
+set stlb_macro fakeram_256x128
+set walk_cache_macro fakeram7_128x64
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+# Fillers and decaps of every threshold, so each gap gets the implant of its neighbours
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+# Repair adds no SLVT cells, so the SLVT share stays where synthesis left it (at most 32%).
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_SL}
+
+# Liberty by corner
+set corner_tags {ss SS ff FF tt TT}
+set lib_dir $kit/lib/NLDM
+proc corner_libraries {tag} {
+  global lib_dir macro_masters
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+        SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  # The macros ship one typical view, used at every corner and derated in the SDC.
+  foreach master $macro_masters { lappend files $lib_dir/$master.lib }
+  return $files
+}
+
+proc read_libraries {{corners {ss ff}}} {
+  global corner_tags tech_lef cell_lefs kit macro_masters
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries [dict get $corner_tags $corner]] { read_liberty -corner $corner $file }
+  }
+  read_lef $tech_lef
+  foreach file $cell_lefs { read_lef $file }
+  foreach master $macro_masters { read_lef $kit/lef/$master.lef }
+}
+
+proc load_checkpoint {name {corners {ss ff}}} {
+  global results sdc_func rc_file threads dont_use
+  set_thread_count $threads
+  read_libraries $corners
+  read_db $results/$name.odb
+  read_sdc $sdc_func
+  source $rc_file
+  set_dont_use $dont_use
+}
+
+proc write_checkpoint {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# floorplan
+set core_utilization 0.52
+# Core width and height in um once the outline is frozen; empty while it follows the netlist
+set frozen_core {}
+set aspect_ratio 2.0
+set core_margin 2.16
+set macro_halo 2.0
+set bank_height_share 0.60
+set back_gap 11.664
+set stack_gap 2.16
+set row_min_width 7.56
+set front_end_density 0.55
+set front_end_width_range {8.0 30.0}
+set front_end_modules {*port_queue* *arbiter* *response*}
+set walk_cache_channel 12.96
+set walker_strip 15.12
+set tap_distance 25
+
+# pins
+set pin_layer_vertical_edges M4
+set pin_layer_horizontal_edges M5
+
+# power grid
+set m7_width 0.16
+set m7_pitch 7.2
+set m6_width 0.032
+set m6_pitch_rows 78
+set rail_width 0.018
+set via_cut_pitch_m6_m7 0.078
+
+# placement
+set place_density 0.62
+set region_density_limit [setting_from_env REGION_DENSITY_LIMIT 0.80]
+
+# scan
+set scan_chains 8
+set scan_core_chains 7
+set scan_balance 0.05
+
+# Scan twin of a flop master: same function and drive, with SI and SE (QN only)
+proc scan_twin {master} {
+  if {[regsub {^DFF([HL])QN(x[0-9])_} $master {SDF\1\2_} twin]} { return $twin }
+  return ""
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+      if {[llength $inputs] != 1} { return "" }
+      set next [lindex $inputs 0]
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# No chain may end on the first stage of a synchronizer (the first_stage register of stlb_sync) or
+# on any flop whose data comes from a flop of the other clock within a few cells.
+set sync_first_stage *_sync.first_stage*
+proc captures_other_clock {inst clock} {
+  if {[string match $::sync_first_stage [$inst getName]]} { return 1 }
+  set frontier [list [$inst findITerm D]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next_frontier {}
+    foreach iterm $frontier {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[[$source getMaster] isSequential]} {
+          set clock_pin [$source findITerm CLK]
+          if {$clock_pin ne "NULL" && [clock_port $clock_pin] ni [list "" $clock]} { return 1 }
+        } else {
+          foreach term [$source getITerms] {
+            if {[$term isInputSignal]} { lappend next_frontier $term }
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return 0
+}
+
+set setup_margin 0
+set hold_margin 5
+set max_fanout 24
+
+# clock tree
+# Strong buffers, strong clock gates and clusters of up to 64 sinks keep the tree at seven levels.
+# With BUFx4 and BUFx6f allowed, ICGx1 gates and the default clusters it had nine, and 357 to
+# 364 ps of insertion at SS after routing.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_cluster_size 64
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_gate_master ICGx5_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set insertion_limit 350
+set skew_limit 80
+set sram_clock_offset 50
+set sram_tap_levels 4
+set small_tree_limit 10
+
+# routing
+set signal_layers M2-M7
+set clock_layers M2-M7
+set route_iterations 64

@@ -1,0 +1,246 @@
+# Placed design and flow settings against the floorplan and scan targets
+source [file join [file dirname [info script]] .. flow settings.tcl]
+read_lef $tech_lef
+foreach file $cell_lefs { read_lef $file }
+foreach master $macro_masters { read_lef $kit/lef/$master.lef }
+read_db $results/[setting_from_env CHECK_CHECKPOINT 4_place].odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set results_lines {}
+set failures 0
+proc verdict {ok text} {
+  lappend ::results_lines "[expr {$ok ? {PASS} : {FAIL}}] $text"
+  if {!$ok} { incr ::failures }
+}
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Outline and utilization
+set aspect [expr {double([$die dy]) / [$die dx]}]
+verdict [expr {abs($aspect - $aspect_ratio) <= 0.3}] [format "outline %.1f x %.1f um, height over width %.2f" \
+  [um [$die dx]] [um [$die dy]] $aspect]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+verdict [expr {$utilization >= $core_utilization - 0.02 && $utilization <= $core_utilization + 0.10}] \
+  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), start target %.0f%%" \
+  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}]]
+
+# Macros: count, legal place, grid, orientation facing a partner, bands
+set banks [lmap inst $macros { expr {[[$inst getMaster] getName] eq $stlb_macro ? $inst : [continue]} }]
+set caches [lmap inst $macros { expr {[[$inst getMaster] getName] eq $walk_cache_macro ? $inst : [continue]} }]
+verdict [expr {[llength $banks] == 8 && [llength $caches] == 12}] \
+  "macros: [llength $banks] $stlb_macro, [llength $caches] $walk_cache_macro"
+set grid [expr {round(0.432 * $dbu)}]
+set row_grid [expr {round(2.16 * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] \
+    && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $row_grid == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  set overlaps 0
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && \
+        [$obox yMin] < [$box yMax]} { incr overlaps }
+  }
+  # A mirrored macro has its pins on the east edge, so the next macro to the east must face back.
+  set partner ""
+  foreach other $macros {
+    set obox [$other getBBox]
+    set same_rows [expr {[$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]}]
+    if {!$same_rows || $other eq $inst} continue
+    if {[$inst getOrient] eq "MY" && [$obox xMin] >= [$box xMax]} {
+      if {$partner eq "" || [$obox xMin] < [[$partner getBBox] xMin]} { set partner $other }
+    }
+    if {[$inst getOrient] eq "R0" && [$obox xMax] <= [$box xMin]} {
+      if {$partner eq "" || [$obox xMax] > [[$partner getBBox] xMax]} { set partner $other }
+    }
+  }
+  set facing [expr {$partner ne "" && [$partner getOrient] ne [$inst getOrient] && \
+    [$inst getOrient] in {MY R0}}]
+  verdict [expr {$inside && $on_grid && $fixed && !$overlaps && $facing}] \
+    [format "macro %s %s at (%.3f, %.3f): inside %d, grid %d, fixed %d, overlaps %d, faces %s" $name \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $inside $on_grid $fixed $overlaps \
+    [expr {$partner eq "" ? "nothing" : [$partner getName]}]]
+}
+set bank_floor [expr {[$core yMax] - $bank_height_share * [$core dy] - $halo}]
+set cache_ceiling [expr {[$core yMin] + (1 - $bank_height_share) * [$core dy]}]
+verdict [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]] >= $bank_floor}] \
+  "STLB macros in the north [expr {round(100 * $bank_height_share)}]% of the core"
+verdict [expr {[tcl::mathfunc::max {*}[lmap inst $caches { [$inst getBBox] yMax }]] <= $cache_ceiling}] \
+  "walk-cache macros in the south band"
+
+# Keep-outs: no cell inside a halo, soft blockages behind macro backs
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    if {[$box xMin] < [$mbox xMax] + $halo && [$mbox xMin] - $halo < [$box xMax] && \
+        [$box yMin] < [$mbox yMax] + $halo && [$mbox yMin] - $halo < [$box yMax]} {
+      incr intruders
+      break
+    }
+  }
+}
+verdict [expr {$intruders == 0}] "cells inside a macro halo of $macro_halo um: $intruders"
+set soft 0
+foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
+verdict [expr {$soft >= 4}] "soft placement blockages behind macro backs: $soft"
+
+# Pins by edge and layer
+proc pin_edge {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [$::block getDieArea]
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  if {[$box xMin] <= [$die xMin]} { return [list left [$layer getName] [$box yMin]] }
+  if {[$box xMax] >= [$die xMax]} { return [list right [$layer getName] [$box yMin]] }
+  if {[$box yMin] <= [$die yMin]} { return [list bottom [$layer getName] [$box xMin]] }
+  return [list top [$layer getName] [$box xMin]]
+}
+set bank_y0 [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lassign [pin_edge $bterm] edge layer position
+  switch -glob -- $name {
+    lk* { set ok [expr {$edge eq "left" && $position >= $bank_y0 - $halo}] }
+    fl_* - inv_* - ctx_* { set ok [expr {$edge eq "left" && $position < $bank_y0}] }
+    core_clk - core_rst_n { set ok [expr {$edge eq "left" && abs($position - $middle) <= 5 * $dbu}] }
+    axi_* { set ok [expr {$edge eq "right" && $position <= $middle}] }
+    p* - scan_* { set ok [expr {$edge eq "bottom"}] }
+    default { set ok 0 }
+  }
+  set wanted_layer [expr {$edge in {left right} ? $pin_layer_vertical_edges : $pin_layer_horizontal_edges}]
+  if {!$ok || $layer ne $wanted_layer} { lappend misplaced "$name ($edge, $layer)" }
+}
+verdict [expr {![llength $misplaced]}] "pins on their edges and layers, misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
+
+# Scan chains, traced from scan_in to scan_out
+# Repair may have put buffers on the chain nets and the scan ports, so the trace passes through
+# cells with one input and one output.
+proc next_on_chain {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] $net] }
+        set inst [$iterm getInst]
+        set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+        set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $outputs] == 1 && [llength $inputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend next_frontier [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return [list "" ""]
+}
+
+# The last flop reaches its scan_out port through buffers only
+proc reaches_port {net port} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach net $frontier {
+      if {[$port getNet] eq $net} { return 1 }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+        set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $outputs] == 1 && [llength $inputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend next_frontier [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return 0
+}
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set count 0
+  set clocks {}
+  set last ""
+  while {$net ne "NULL" && $count <= [llength [$block getInsts]]} {
+    lassign [next_on_chain $net] next reached
+    if {$next eq ""} break
+    incr count
+    set last $next
+    dict set clocks [clock_port [$next findITerm CLK]] 1
+    set net [[$next findITerm QN] getNet]
+  }
+  set ends_at_port [expr {$net ne "NULL" && [reaches_port $net [$block findBTerm "scan_out\[$chain\]"]]}]
+  set clock [lindex [dict keys $clocks] 0]
+  set bad_end [expr {$last ne "" && [captures_other_clock $last $clock]}]
+  set wanted_clock [expr {$chain < $scan_core_chains ? "core_clk" : "pclk"}]
+  verdict [expr {$ends_at_port && [dict size $clocks] == 1 && $clock eq $wanted_clock && !$bad_end}] \
+    "scan chain $chain: $count flops on [dict keys $clocks], reaches scan_out $ends_at_port, crossing end $bad_end"
+  if {$chain < $scan_core_chains} { lappend lengths $count }
+  incr chained $count
+}
+set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+verdict [expr {$longest > 0 && ($longest - $shortest) <= $scan_balance * $longest}] \
+  "core_clk chains balanced: $shortest to $longest flops"
+verdict [expr {$chained == $scan_flops}] "every scan flop on a chain: $chained of $scan_flops"
+
+# Routing layers and the grid
+regexp {^(M\d+)-(M\d+)$} $signal_layers -> low_signal high_signal
+regexp {^(M\d+)-(M\d+)$} $clock_layers -> low_clock high_clock
+verdict [expr {$low_signal eq "M2" && $high_signal eq "M7" && $high_clock eq "M7"}] \
+  "routing layers: signals $signal_layers, clocks $clock_layers"
+set dropped [lmap name {M8 M9 V7 V8} { expr {[$tech findLayer $name] ne "NULL" ? $name : [continue]} }]
+verdict [expr {![llength $dropped]}] "technology without M8, M9, V7 and V8: left [llength $dropped]"
+set m6_over_banks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M6" || [$sbox getWireShapeType] ne "STRIPE"} continue
+      foreach inst $banks {
+        set mbox [$inst getBBox]
+        if {[$sbox xMin] < [$mbox xMax] && [$mbox xMin] < [$sbox xMax] && [$sbox yMin] < [$mbox yMax] && \
+            [$mbox yMin] < [$sbox yMax]} { incr m6_over_banks }
+      }
+    }
+  }
+}
+verdict [expr {$m6_over_banks == 0}] "M6 supply straps over the STLB macros: $m6_over_banks"
+
+set file [open $reports/check_floorplan.txt w]
+puts $file [join $results_lines \n]
+puts $file "[expr {$failures ? {FAIL} : {PASS}}]: $failures failed"
+close $file
+puts [join $results_lines \n]
+if {$failures} { error "check_floorplan: $failures checks failed" }

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# CI steps: each runs to the end, and the summary line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${CI_CORES:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    echo "=== $name: passed"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+signoff_verdict() {
+  local out="$1"
+  shift
+  signoff run signoff/stlb.toml -j "$jobs" --out "$out" "$@" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+step function signoff_verdict build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+step flow make place-global
+step floorplan make check-floorplan
+step equivalence make equivalence EQUIV_NETLIST=build/stlb/4_1_global.v
+step early signoff_verdict build/ci/early --early build/stlb/4_1_global.def
+
+echo "CI failures: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,67 @@
+# core_clk insertion delay, skew and SRAM clock offsets at one corner (CLOCK_CORNER: ss, tt or ff)
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set corner [setting_from_env CLOCK_CORNER ss]
+set checkpoint [setting_from_env CLOCK_CHECKPOINT 6_route]
+load_checkpoint $checkpoint [list $corner]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+if {[regexp {^(6|7|final)} $checkpoint]} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $reports/clock_report_$corner.spef
+  read_spef $reports/clock_report_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Arrivals at every core_clk sink
+# Late arrivals throughout, derates included, so the skew is that of the tree and not the spread
+# between the early and late derates.
+set flops {}
+set srams {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} continue
+  if {"core_clk" ni [get_property [get_property $pin clocks] name]} continue
+  lappend flops [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+foreach pin [get_pins -hierarchical */clk] {
+  if {[get_property [get_property $pin instance] ref_name] ni $macro_masters} continue
+  lappend srams [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+if {![llength $flops] || ![llength $srams]} { error "clock_report: no core_clk sinks found" }
+
+set latest [tcl::mathfunc::max {*}[lmap flop $flops { lindex $flop 1 }] {*}[lmap sram $srams { lindex $sram 1 }]]
+set flop_latest [tcl::mathfunc::max {*}[lmap flop $flops { lindex $flop 1 }]]
+set flop_earliest [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 1 }]]
+set skew [expr {$flop_latest - $flop_earliest}]
+
+set lines {}
+set failures 0
+lappend lines [format "corner %s, checkpoint %s, %d flops and %d SRAM clock pins on core_clk" $corner $checkpoint \
+  [llength $flops] [llength $srams]]
+set ok [expr {$latest <= $insertion_limit}]
+incr failures [expr {!$ok}]
+lappend lines [format "%s insertion delay %.1f ps (limit %d)" [expr {$ok ? "PASS" : "FAIL"}] $latest $insertion_limit]
+set ok [expr {$skew <= $skew_limit}]
+incr failures [expr {!$ok}]
+lappend lines [format "%s skew over the flops %.1f ps, %.1f to %.1f (limit %d)" [expr {$ok ? "PASS" : "FAIL"}] \
+  $skew $flop_earliest $flop_latest $skew_limit]
+
+# SRAM offsets against the registers that drive each macro's address
+lappend lines [format "%-60s %8s %8s %8s" "SRAM clock pin" arrival drivers offset]
+foreach sram $srams {
+  lassign $sram name arrival
+  set pattern [string map {[ \\[ ] \\]} [file dirname $name]]
+  set drivers {}
+  foreach start [get_fanin -to [get_pins $pattern/addr_in*] -startpoints_only] {
+    if {[get_property $start is_register_clock]} { lappend drivers [get_property $start arrival_max_rise] }
+  }
+  set mean [expr {[llength $drivers] ? [tcl::mathop::+ {*}$drivers] / [llength $drivers] : 0.0}]
+  lappend lines [format "%-60s %8.1f %8.1f %8.1f" $name $arrival $mean [expr {$arrival - $mean}]]
+}
+
+set file [open $reports/clock_report_$corner.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+if {$failures} { error "clock_report: $failures limits missed at $corner" }
