@@ -36,7 +36,7 @@
     "files": ["tb/stlb_ref_pkg.sv", "tb/stlb_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
