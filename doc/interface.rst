@@ -647,8 +647,8 @@ acts may be lost.
    * - 10
      - replays presented at the select stage
    * - 11
-     - loads dropped by a flush in the port queues, the lookup stages and the replay lane (loads
-       dropped from the parked-load buffer are not counted)
+     - loads dropped by a flush in the port queues, the lookup stages, the replay lane and the
+       parked-load buffer
 
 Resets at the ports
 ===================
@@ -670,7 +670,7 @@ R the first one at which it is sampled high again. The pclk side follows the sam
    * - ``axi_arvalid``
      - low from edge A until the first PTE read after the reset
    * - ``axi_rready``
-     - low from edge A + 1, high again from edge R + 1
+     - low from edge A, high again from edge R + 1
    * - ``lkN_rsp_valid``, ``inv_done``
      - may still pulse in the cycle after edge A, low from edge A + 1 until the first response
    * - ``ctx_idle``

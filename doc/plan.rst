@@ -261,9 +261,9 @@ logged in ``PERR_LOG`` (unit, bank or level, way, set) and counted by ``EVENT 8`
 * STLB lookup reads report an error, at most one per bank and cycle (the lowest way with an
   error). Fill reads and scan reads never report. When both banks report in one cycle,
   ``EVENT 8`` counts both and the log takes the error of bank 0.
-* The walk cache checks a way only while its valid bit is set. Its lookups and the read that a
-  walk-cache fill makes to choose its way both report, at most one error per cycle, the first in
-  level order (4, 3, 2) and then in way order.
+* The walk cache checks a way only while its valid bit is set. Only its lookups report, at most
+  one error per cycle, the first in level order (4, 3, 2) and then in way order. The read that a
+  walk-cache fill makes to choose its way skips a way with an error but does not report it again.
 
 Setting ``INJECT[0]`` flips the data parity of the next STLB fill that is written, and
 ``INJECT[1]`` flips the parity of both words (tag and pointer) of the next walk-cache fill. Each

@@ -410,6 +410,7 @@ module stlb
   logic [1:0]            ev_miss;
   logic [1:0]            ev_merge;
   logic                  ev_replay;
+  logic [5:0]            parked_flush_drops;
 
   stlb_mshr_file #(
     .NUM_MSHR (NUM_MSHR)
@@ -466,7 +467,8 @@ module stlb
     .ev_merge          (ev_merge),
     .ev_alloc          (),
     .ev_unassigned     (),
-    .ev_replay         (ev_replay)
+    .ev_replay         (ev_replay),
+    .ev_flush_drops    (parked_flush_drops)
   );
 
   // page walker
@@ -657,7 +659,8 @@ module stlb
   logic [5:0] flush_drops;
 
   assign flush_drops = 6'(queue_flush_drops[0]) + 6'(queue_flush_drops[1]) + 6'(queue_flush_drops[2])
-                     + 6'(bank_flush_drops[0]) + 6'(bank_flush_drops[1]) + 6'(lane_flush_drops);
+                     + 6'(bank_flush_drops[0]) + 6'(bank_flush_drops[1]) + 6'(lane_flush_drops)
+                     + parked_flush_drops;
 
   stlb_events #(
     .NUM_EVENTS (NUM_EVENTS)

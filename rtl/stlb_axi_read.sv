@@ -130,7 +130,7 @@ module stlb_axi_read
       axi_rready <= 1'b0;
       r_valid <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
+      axi_rready <= reset_pin_n;
       r_valid <= axi_rvalid && axi_rready;
     end
   end

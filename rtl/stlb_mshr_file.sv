@@ -77,7 +77,8 @@ module stlb_mshr_file
   output logic [NUM_BANKS-1:0]                 ev_merge,
   output logic [NUM_BANKS-1:0]                 ev_alloc,
   output logic [NUM_BANKS-1:0]                 ev_unassigned,
-  output logic                                 ev_replay
+  output logic                                 ev_replay,
+  output logic [5:0]                           ev_flush_drops
 );
 
   localparam int MSHR_W = $clog2(NUM_MSHR);
@@ -165,6 +166,7 @@ module stlb_mshr_file
     .pick_port        (pick_port),
     .pick_mshr        (pick_mshr),
     .free_count       (parked_free_count),
+    .flush_drops      (ev_flush_drops),
     .empty            (parked_empty)
   );
 

@@ -40,6 +40,7 @@ module stlb_parked_loads
   output logic [$clog2(NUM_MSHR)-1:0]          pick_mshr,
 
   output logic [5:0]                           free_count,
+  output logic [5:0]                           flush_drops,
   output logic                                 empty
 );
 
@@ -96,6 +97,24 @@ module stlb_parked_loads
   always_comb begin
     for (int k = 0; k < NUM_PARKED; k++) begin
       drop[k] = flush_valid && valid_q[k] && lqid_flushed(lqid_q[k], flush_lqid);
+    end
+  end
+
+  // The count feeds only the event counter, so it is registered to keep the popcount off the flush path.
+  logic [5:0] drop_count;
+
+  always_comb begin
+    drop_count = '0;
+    for (int k = 0; k < NUM_PARKED; k++) begin
+      drop_count = drop_count + 6'(drop[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_drops <= '0;
+    end else begin
+      flush_drops <= drop_count;
     end
   end
 

@@ -494,9 +494,10 @@ module stlb_walk_cache
   assign level_checked[0] = compare_lookup || (fill_state == FILL_COMPARE && fill_level_q == 2'd0);
   assign level_checked[1] = compare_lookup || (fill_state == FILL_COMPARE && fill_level_q == 2'd1);
   assign level_checked[2] = compare_lookup || (fill_state == FILL_COMPARE && fill_level_q == 2'd2);
-  assign perr_flags = {way_perr[2] & {2{level_checked[2]}},
-                       way_perr[1] & {2{level_checked[1]}},
-                       way_perr[0] & {2{level_checked[0]}}};
+  // Only lookups report: the fill's own check read sees the same bad way again.
+  assign perr_flags = {way_perr[2] & {2{compare_lookup}},
+                       way_perr[1] & {2{compare_lookup}},
+                       way_perr[0] & {2{compare_lookup}}};
   assign perr_any = |perr_flags;
 
   always_comb begin
