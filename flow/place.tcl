@@ -26,6 +26,11 @@ if {[setting_from_env PLACE_STOP ""] eq "global"} {
   exit
 }
 
+# Port buffers
+# Every switching port gets a buffer of its own, so the port sees one known pin and the
+# boundary register's drive no longer depends on the pin's wire.
+buffer_ports -inputs -outputs
+
 # Repair at the slow corner
 estimate_parasitics -placement
 repair_design
