@@ -34,7 +34,7 @@ define stage
 	fi
 endef
 
-.PHONY: floorplan pdn place-global place cts route eco final gds picture signoff ci-flow checks \
+.PHONY: floorplan pdn place-global place cts route eco final gds picture images signoff ci-flow checks \
 	check-layers clock-report utilization check-floorplan
 
 floorplan: synth
@@ -115,3 +115,8 @@ ci-flow: place-global check-floorplan
 
 signoff: final checks
 	signoff run signoff/stlb.toml
+
+# Committed pictures: the README's layout and the placement view of the run records
+images: picture
+	convert $(REPORTS)/final.png -resize 300x -colors 64 doc/images/layout.png
+	convert $(REPORTS)/4_place.png -resize 420x -colors 64 runs/images/placed.png
