@@ -120,3 +120,22 @@ signoff: final checks
 images: picture
 	convert $(REPORTS)/final.png -resize 300x -colors 64 doc/images/layout.png
 	convert $(REPORTS)/4_place.png -resize 420x -colors 64 runs/images/placed.png
+
+# The test command of CI: sign-off's function checks, the flow through global placement and the
+# checks on the placed design, each counted in the closing line
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner, so the fast
+# model never takes the slow corner's delays), netlist, SPEF and SDC
+VIEWS := $(RESULTS)/views
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	@for corner in ss ff; do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/final.spef $(RESULTS)/final.sdc $(VIEWS)/
+	@ls $(VIEWS)
