@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: floorplan pdn place-global place cts route eco final gds picture images signoff ci-flow checks \
-	check-layers clock-report utilization check-floorplan
+	check-layers clock-report utilization check-floorplan vt-share
 
 floorplan: synth
 	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl)
@@ -106,14 +106,17 @@ check-floorplan: place-global
 	  || { tail -30 $(LOGS)/check_floorplan.log; exit 1; }
 	@cat $(REPORTS)/check_floorplan.txt
 
-checks: check-layers clock-report utilization check-floorplan
+vt-share: final
+	tclsh scripts/vt_share.tcl $(RESULTS)/final.v
+
+checks: check-layers clock-report utilization check-floorplan vt-share scan-sim xcheck
 
 # CI: through global placement, with the floorplan check, equivalence and the early sign-off
 ci-flow: place-global check-floorplan
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESULTS)/4_1_global.v
 	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
 
-signoff: final checks
+signoff: final checks views
 	signoff run signoff/stlb.toml
 
 # Committed pictures: the README's layout and the placement view of the run records

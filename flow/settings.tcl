@@ -81,8 +81,8 @@ proc write_checkpoint {name} {
 
 # floorplan
 set core_utilization 0.52
-# Core width and height in um once the outline is frozen; empty while it follows the netlist
-set frozen_core {}
+# Core width and height in um, frozen at RTL freeze from the 12-MSHR netlist at 52%
+set frozen_core {148.176 295.920}
 set aspect_ratio 2.0
 set core_margin 2.16
 set macro_halo 2.0
