@@ -540,7 +540,50 @@ macros with over 2,000 input pins between them. The read stage gains the same 50
 select stage pays for it, which it can afford, since its path to the address pins is only a
 small multiplexer and the drive to four macros.
 
-The pclk tree is small (about 100 flops) and is built on its own.
+The pclk tree is small (60 flops) and is built on its own.
+
+The core_clk tree is built from BUFx8 and BUFx12 buffers, with every clock gate sized up to
+ICGx5 and the sinks clustered in groups of up to 64. This keeps it at seven levels. With BUFx4
+and BUFx6f allowed, the smallest gate and the default clusters, it had nine levels and 357 to
+364 ps of insertion at SS after routing. The SRAM clock pins are disconnected before the tree is
+built, because the tree builder would otherwise give the macros a tree of their own, clocked well
+ahead of the flops. Once the register tree stands, each macro gets a buffer beside its clock pin,
+fed from the ungated net above its address registers whose arrival comes closest to the designed
+offset.
+
+Measured clock tree
+-------------------
+
+Our own clock script measures the routed tree of the layout run at commit 09d4b89 (9,284 flops
+and 20 SRAM clock pins on core_clk).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Insertion delay (ps)
+     - Skew over the flops (ps)
+     - Result
+   * - SS
+     - 333.8
+     - 61.9
+     - pass
+   * - TT
+     - 243.1
+     - 47.4
+     - pass
+   * - FF
+     - 193.6
+     - 40.1
+     - pass
+
+Both limits hold at every corner, but at SS both figures are above the aim (300 and 60 ps), so
+less room is left for repair buffers than planned. At SS the SRAM clock pins see the edge 27.1 to
+64.6 ps ahead of the registers that feed them in the STLB banks, and 26.7 to 121.4 ps ahead in the
+walk cache, against the designed 50 ps. The largest offset is that of the level 2 way 0 pointer
+macro. Sign-off's own clock figures count registers only: clock latency 282 ps, clock skew 58 ps,
+port skew 33 ps and clock slew 41 ps.
 
 Clock gating and scan
 ---------------------
@@ -673,6 +716,42 @@ parity check reduce in parallel at each macro, and the hit select is an AND-OR, 
 with its bypass, the parked-load wakeup, flush and oldest select, and the select stage's drive to
 eight macros. We fix them in the RTL until placed timing at SS is within 5% of the period.
 
+Timing at sign-off
+------------------
+
+Sign-off pass 3 timed the routed layout of commit 09d4b89 with extracted parasitics, in both modes
+at SS, TT and FF. Every timing check passed, and the worst slacks are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 20 35
+
+   * - Check
+     - Mode
+     - Corner
+     - Slack (ps)
+     - Worst path
+   * - setup
+     - func
+     - SS
+     - +40.3
+     - ``scan_en`` to ``ce_in`` of an STLB macro
+   * - hold
+     - func
+     - FF
+     - +5.3
+     - ``rsp_valid`` to the scan input of a response register
+   * - setup
+     - shift
+     - SS
+     - +942
+     - response data into ``prdata``
+
+The worst functional path is not the read stage but the scan enable, which forces the SRAM
+enables off in shift. Paths through the macros are estimates, because the SRAM timing views are
+typical only. The pass left out the function group (testbench, coverage, mutants and gate
+simulation), so the layout is not signed off yet.
+
 Sizing
 ======
 
@@ -710,8 +789,39 @@ Each MSHR has two comparators, one against the read-stage lookup of its own bank
 the unassigned head. One read-stage comparator per MSHR is enough, because the read stage holds
 at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank.
 
+RTL freeze
+----------
+
+The RTL is frozen at ``NUM_MSHR`` = 12, together with the 148.176 x 295.920 um core outline
+derived in `Outline`_. The layout settings hold the frozen core size
+(``frozen_core``), so the floorplan no longer sizes the outline from the netlist. After freeze,
+an RTL change needs a reason from a report, a review or a failing test.
+
+The cell counts of the frozen RTL come from the layout run at commit 09d4b89.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist
+     - Cells
+     - SLVT share
+   * - synthesis, with the 20 macros (9,344 registers)
+     - 42,775
+     - 0.8%
+   * - placed
+     - 49,831
+     - 0.1%
+   * - final, after the clock tree and hold repair
+     - 55,869
+     - 0.1%
+
 Floorplan
 =========
+
+The figures of this section and the next are measured on the layout run at commit 09d4b89 and
+its sign-off (sign-off pass 3 of *Runs*), unless they are marked as planned. The planned figures
+are kept beside them where the plan and the layout differ.
 
 Outline
 -------
@@ -721,38 +831,47 @@ the standard cells after scan plus the macros, at 52% starting utilization:
 
 ``A_core = (A_cells + A_macros) / 0.52``, width ``W = sqrt(A_core / 2)``, height ``H = 2 W``
 
-The figures below are planned, from the cell estimate. The floorplan script computes the
-outline by this rule from the synthesized cell area and the macros at 52%, and the outline is
-frozen at RTL freeze.
+The floorplan counts every flop at the area of its scan twin, because the scan swap comes after
+it. It then rounds the width up to 0.432 um and the height up to 2.16 um, the grid on which the
+macro origins sit, and adds a margin of 2.16 um on every side for the die. If 60% of the height
+could not hold the two rows of STLB macros with their halos (172 um), the height would be raised,
+which at this size it is not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
-   * - Item (planned)
-     - Count
-     - Area (um2)
-   * - standard cells after scan, at about 0.126 um2 each
-     - 50,000
-     - 6,300
-   * - ``fakeram_256x128`` (16.72 x 84 um)
-     - 8
-     - 11,236
-   * - ``fakeram7_128x64`` (16.72 x 21.6 um)
-     - 12
-     - 4,334
+   * - Item
+     - Planned
+     - Measured
+   * - standard cells after scan
+     - 50,000 cells, 6,300 um2
+     - 7,175 um2
+   * - 8 ``fakeram_256x128`` (16.72 x 84 um)
+     - 11,236 um2
+     - 11,236 um2
+   * - 12 ``fakeram7_128x64`` (16.72 x 21.6 um)
+     - 4,334 um2
+     - 4,334 um2
    * - cells and macros
-     -
-     - 21,870
+     - 21,870 um2
+     - 22,745 um2
    * - core at 52%
-     -
-     - 42,056
+     - 42,056 um2
+     - 43,740 um2
    * - core outline
-     -
      - 145 x 290 um
-   * - die, with a 2.16 um margin
-     -
+     - 148.176 x 295.920 um
+   * - starting utilization
+     - 52%
+     - 51.9%
+   * - die
      - 149.3 x 294.3 um
+     - 152.496 x 300.240 um
+
+For example, 43,740 um2 gives ``W`` = 147.9 um and ``H`` = 295.8 um, which round up to the
+outline above. This outline is frozen (see `RTL freeze`_). After placement the cells, taps and
+macros fill 53.7% of the core, with 7,998 um2 of standard cells.
 
 Regions
 -------
@@ -770,53 +889,92 @@ Regions
    |e |    +---------------------------+------+
    |n |    | walk cache, a row a level |walker|
    |d |    | [MY]|ch|[R0] [MY]|ch|[R0] | AXI  |  east: AXI pins
-   |  |APB |  tag    ptr   tag    ptr  |      |
+   |  |APB |  ptr    tag   ptr    tag  |      |
    +--+----+---------------------------+------+
    south: APB, pclk, scan pins
 
 * The front end is a strip along the west edge, full height, holding the port queues, the
   boundary registers, the arbiter and the response registers. Its width is the synthesized area
-  of those modules over the core height at 55% density, kept between 8 and 30 um. The sketch of
-  the architecture gave about 20 um. The planned 14,000 cells (1,760 um2) give about 11 um.
-* The banks fill the north 172 um (59% of the height) east of the strip. Each bank is two
+  of those modules over the core height at 55% density, kept between 8 and 30 um. They
+  synthesize to only 417 um2, which would give 2.6 um, so the strip takes its minimum and is
+  8.2 um wide (8.208 um on the 0.432 um grid). The plan had assumed 14,000 cells (1,760 um2,
+  about 11 um), far more than the front end needs.
+* The banks fill the north of the core east of the strip. Their macros start at y = 127.4 um,
+  and with the halo the bank region is 172.6 um high (58% of the core height). Each bank is two
   columns of two ``fakeram_256x128``. The west column is mirrored (MY) and the east column is
   R0, so the pins of both face a vertical channel between them. The backs of the two banks are
-  8.64 um apart, and the two channels share the rest of the width, about 28 um each at the
-  planned size. The way check of each way sits in the channel at its macro, so each 128-bit read
-  bus stays in its channel and only the hit result (about 60 bits a bank) travels west. Bank 1's
-  result crosses bank 0 on M6.
-* The south band (about 134 x 118 um) holds the MSHRs, the parked loads, the fill and the
+  about 11.8 um apart, and the two channels share the rest of the width, 29.4 um each. The way
+  check of each way sits in the channel at its macro, so each 128-bit read bus stays in its
+  channel and only the hit result (about 60 bits a bank) travels west. Bank 1's result crosses
+  bank 0 on M6.
+* The south band (140 x 123 um) holds the MSHRs, the parked loads, the fill and the
   invalidation next to the south ends of the banks, with the walk cache below them. The twelve
-  ``fakeram7_128x64`` stand in three rows, one per level, and four columns. Each way has a pair
-  of columns facing its own channel, the tag macros mirrored (MY) on the west side and the
-  pointer macros (R0) on the east side, so that a level's tag check and pointer meet in the
-  channel (about 13 um). The walker and the AXI registers take a strip about 15 um wide at the
-  east edge, next to their pins. The APB logic sits at the south pins.
-* Every macro is on the placement grid with a 2 um halo. Narrow gaps behind macro backs get soft
-  placement blockages. The die adds a margin of 2.16 um to the core on every side.
+  ``fakeram7_128x64`` stand in three rows at the south edge, one per level (level 2 lowest), and
+  four columns. Each way has a pair of columns facing its own 13.0 um channel, the pointer macro
+  mirrored (MY) on the west side and the tag macro (R0) on the east side, so that a level's tag
+  check and pointer meet in the channel. The walker and the AXI registers take a 15.1 um strip
+  at the east edge, next to their pins. The APB logic sits at the south pins, west of the walk
+  cache.
+* Every macro has a 2 um halo, and its origin lies on a grid of 0.432 um in x and 2.16 um in y.
+  That grid is a whole number of sites, rows and M4 tracks, so the macro pins land on tracks in
+  either orientation. Macros stacked in a column keep at least one 2.16 um step between them, because the
+  lowest pin of the upper macro sits 48 nm above its edge. The five narrow gaps behind macro
+  backs get soft placement blockages, so only repair buffers go there.
+
+The macros are placed at these origins (lower left corner, in um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 15 22 23
 
-   * - Region (planned)
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - STLB, west columns (ways 0 and 1)
+     - MY
+     - 12.096 (bank 0), 86.832 (bank 1)
+     - 213.840 (ways 0, 2), 127.440 (ways 1, 3)
+   * - STLB, east columns (ways 2 and 3)
+     - R0
+     - 58.320 (bank 0), 132.624 (bank 1)
+     - as the west columns
+   * - walk cache, pointer macros
+     - MY
+     - 30.672 (way 0), 88.560 (way 1)
+     - 2.160 (level 2), 25.920 (level 3), 49.680 (level 4)
+   * - walk cache, tag macros
+     - R0
+     - 60.048 (way 0), 118.368 (way 1)
+     - as the pointer macros
+
+The placed density of each region is its cell area over its free row area, which leaves out the
+macros and their halos. The utilization check fails any region over 80%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 15 20 20
+
+   * - Region
      - Size (um)
-     - Cells
-     - Density with macros
-   * - front-end strip
-     - 11 x 290
+     - Planned cells
+     - Placed cells (um2)
+     - Placed density
+   * - front end
+     - 8 x 296
      - 14,000
-     - 55%
+     - 506
+     - 21.6%
    * - banks and channels
-     - 134 x 172
+     - 140 x 173
      - 8,000
-     - 53%
+     - 2,896
+     - 28.8%
    * - south band
-     - 134 x 118
+     - 140 x 123
      - 28,000
-     - 50%
-
-The density of each region is measured from the placed design and replaces these figures.
+     - 4,597
+     - 40.5%
 
 Pins
 ----
@@ -850,52 +1008,120 @@ Pins
      - 100
      - M5
 
-The lookup pins have about 0.48 um each along 172 um, which is ten M4 tracks per pin.
+The lookup pins share the 172.6 um beside the banks, about 0.48 um each, which is ten M4 tracks
+per pin.
 
 Power grid
 ==========
 
-The grid has three layers.
+The grid is built from these layers.
 
-* M1 rails along the standard-cell rows.
-* Vertical M7 straps, with stacked vias down to the rails and to the macros' M4 supply pins.
-  The block pins VDD and VSS are these straps.
-* Horizontal M6 straps that mesh the M7 straps over the standard cells. There are none over the
-  STLB macros, so M6 stays free there for the westbound hit results.
+* M1 rails along the standard-cell rows, 0.018 um wide, doubled by M2 rails of the same width
+  on top of them, as the kit's own grid has them. V1 joins the two along their whole length.
+* Stacked vias from the M2 rails up to M7, at every M7 strap of the rail's net.
+* Vertical M7 straps, 0.16 um wide, VDD and VSS alternating every 3.6 um (7.2 um per net). The
+  block pins VDD and VSS are these straps.
+* Horizontal M6 straps at minimum width (0.032 um), each in the middle of a row, one of each
+  net every 78 rows (21.06 um), with VDD and VSS 39 rows apart. They mesh the M7 straps and
+  connect to M7 only.
+* Stacked vias from the M7 straps down to the M4 supply stripes of the macros.
+
+The grid generator cuts the core grid at the macro halos, so no M6 strap crosses a macro and M6
+stays free over the STLB banks for the westbound hit results. Row pieces narrower than 7.56 um
+are removed in the floorplan, so every rail that is left meets a strap of each net.
 
 Nothing is drawn above M7. The trimmed technology (no M8, M9, V7 or V8) is derived from the kit
-at build time, and a script of our own fails the GDS on any shape on those layers. Via arrays
-between M6 and M7 are spread to a 0.078 um cut pitch to meet the deck's V6 spacing.
+at build time, and a script of our own fails the GDS on any shape on those layers. The stacks
+that reach M7 and the M6 to M7 vias are spread to a 0.078 um cut pitch, because the default V6
+arrays break the deck's 45 nm V6 spacing (V6.S.1-2-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 16 22 24
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Tracks taken
+     - Planned
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     -
+     - as built
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - the track over each row edge
+     - no M2 rails
+   * - M6
+     - horizontal
+     - 0.032
+     - 21.06
+     - under 1%, none over macros
+     - 0.288 um at 21.6 um
+   * - M7
+     - vertical
+     - 0.16
+     - 7.2
+     - 4 of every 56, about 7%
+     - 0.288 um at 14.4 um
+
+M2 rails
+--------
+
+The M2 rail takes the M2 track over each row edge, which no cell pin uses. We tried the grid with
+M1 rails alone (sign-off pass 2), and it failed in two ways::
+
+    FAIL  ir    fail drop/VSS: 3.1549 % (at most 3), 22.1 mV at clkbuf_0_core_clk (55.188, 149.58)
+    FAIL  drc   fail rule/V1.S.3: 99 of 'Min. corner-to-corner spacing between two V1
+                instances, both without a 5 nm M2 end-cap : 30nm'
+
+Without the M2 rail, every rail stack lands its V1 on a bare M2 pad, and the signal vias beside
+it break the V1 corner rule (99 markers in the windows that the DRC check samples). The clock root
+buffer sits 2.8 um along a thin M1 rail from its nearest VSS stack, and it dropped VSS by 3.15%,
+over the 3% limit. With the M2 rails back (sign-off pass 3), the DRC check is clean and the worst
+static drop is 1.33%.
 
 Power estimate
 --------------
 
-The macros are counted at full activity. The logic is estimated as ``alpha C V^2 f`` with
-internal power taken equal to switching power. All figures are planned estimates, and the
-power check on the final netlist replaces them.
+The plan counted the macros at full activity and estimated the logic as ``alpha C V^2 f``, with
+internal power taken equal to switching power. The power check of sign-off pass 3 ran the
+workload at the typical corner on the final netlist. Its figure is an estimate, because the
+SRAM views are typical only. The macro figure is the Liberty power of the SRAM views plus the
+specification's power per macro at full activity.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 25 15 35 25
 
    * - Part
-     - mW
-     - Basis
-   * - ``fakeram_256x128``
-     - 40
-     - 8 x 5 mW
-   * - ``fakeram7_128x64``
-     - 24
-     - 12 x 2 mW
-   * - clock and flops
+     - Planned (mW)
+     - Planned basis
+     - Measured (mW)
+   * - SRAM macros
+     - 64
+     - 8 x 5 mW and 12 x 2 mW
+     - 115.1
+   * - clock tree and flops
      - 14
      - 8,000 flops, 2 fF each with the tree, every cycle
+     - 5.2 (clock 1.9, sequential 3.3)
    * - other logic
      - 6
      - 42,000 cells, 1 fF, activity 0.15
+     - 2.0
    * - total
      - 84
      - 120 mA at 0.7 V
+     - 122.3
+
+Leakage (2.6 mW) is contained in the measured rows. The logic draws 7.2 mW, about 10 mA, which
+is a third of the planned 29 mA.
 
 Strap width and pitch
 ---------------------
@@ -906,15 +1132,17 @@ lies between a strap and the cells. We keep our own drop near 1% and leave the r
 above this block, since in the chip the two drops add.
 
 The kit's technology LEF gives no sheet resistance for the metals. We take the per-length values
-of the platform's layer RC settings at minimum width, which give about 0.40 ohm per square on
-M7, 0.38 on M6 and 1.27 on M1. The M1 rail is 0.018 um wide, so it has about 70 ohm/um, and it
-dominates.
+of the platform's layer RC settings at minimum width. A 0.018 um wire has about 70 ohm/um on M1
+(1.27 ohm per square) and 46 ohm/um on M2 (0.83 ohm per square). M7 has about 0.40 ohm per
+square. The M1 and M2 rails in parallel give ``r`` = 28 ohm/um, and the rail still dominates.
 
-The logic draws about 29 mA over about 22,000 um2 of cell rows. With a local peak of twice the
-average, that is 2.6 uA/um2. A VDD rail feeds half of each neighbouring row (0.54 um of height),
-so it carries ``j`` = 1.4 uA per um of length. Between two via stacks a distance ``p`` apart,
-fed from both ends, the drop in the middle is ``j r p^2 / 8``. With the M7 pitch ``p`` = 14.4 um
-this is 1.4 uA/um x 70 ohm/um x 207 um2 / 8, or 2.6 mV.
+The sizing uses the planned logic current, which is about three times the measured one. The
+logic draws 29 mA over about 22,000 um2 of cell rows. With a local peak of twice the average,
+that is 2.6 uA/um2. A VDD rail feeds half of each neighbouring row (0.54 um of height), so it
+carries ``j`` = 1.4 uA per um of length. Between two via stacks a distance ``p`` apart, fed from
+both ends, the drop in the middle is ``j r p^2 / 8``. A rail has a stack at every strap of its
+net, so ``p`` is the M7 pitch of 7.2 um, and the drop is 1.4 uA/um x 28 ohm/um x 52 um2 / 8, or
+0.25 mV. With the M1 rail alone it would be 0.64 mV.
 
 .. list-table::
    :header-rows: 1
@@ -923,57 +1151,62 @@ this is 1.4 uA/um x 70 ohm/um x 207 um2 / 8, or 2.6 mV.
    * - Path (per net)
      - Planned drop (mV)
      - Share of 0.7 V
-   * - M1 rail between stacks at 14.4 um
-     - 2.6
-     - 0.4%
-   * - via stack M1 to M7, 20 uA through about 45 ohm
-     - 0.9
-     - 0.1%
-   * - STLB macro, 7.1 mA over about 109 pins, V4 to V6
-     - 2.1
-     - 0.3%
+   * - M1 and M2 rail between stacks at 7.2 um
+     - 0.25
+     - 0.04%
+   * - via stack M2 to M7, 10 uA through about 40 ohm
+     - 0.4
+     - 0.06%
+   * - STLB macro, 7.1 mA through about 110 stacks of 22 ohm from M7 to M4
+     - 1.4
+     - 0.2%
    * - M6 and M7 mesh across a busy region
      - 2
      - 0.3%
    * - total
-     - 8
-     - 1.1%
+     - 4
+     - 0.6%
 
-The pitch has a second bound. Every macro must have a whole strap of each net over it, so that
-its M4 pins reach the grid. A 16.72 um macro is sure of that when the pitch plus the strap width
-is at most 16.72 um, which 14.4 + 0.288 um meets.
+Sign-off pass 3 measured the static drop on the final layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 15 25 25
+   :widths: 15 20 20 45
 
-   * - Layer
-     - Direction
-     - Width (um)
-     - Pitch (um)
-     - Tracks taken
-   * - M1
-     - horizontal rails
-     - 0.018
-     - 0.54 per net
-     -
-   * - M6
-     - horizontal
-     - 0.288
-     - 21.6
-     - about 5%, none over STLB macros
-   * - M7
-     - vertical
-     - 0.288
-     - 14.4
-     - about 7%
+   * - Net
+     - Drop (mV)
+     - Share of 0.7 V
+     - Worst instance
+   * - VDD
+     - 5.96
+     - 0.85%
+     - ``clkbuf_leaf_7_core_clk`` (9.504, 135.27)
+   * - VSS
+     - 9.29
+     - 1.33%
+     - ``clkbuf_0_core_clk`` (55.188, 149.58)
 
-Because the straps are fed along their length, their own resistance adds little, and we use the
-0.288 um width rather than a wider one to keep tracks free. A strap of that width blocks its
-width plus the 0.072 um wide-wire spacing on each side, about 8 tracks, so two M7 straps every
-225 tracks take about 7% of M7. Halving the pitch would take the rail drop to a quarter of an
-already small figure, at twice the tracks where the hit results and the AXI path cross the macro
-field.
+The measured drop is more than twice the estimate, although the logic draws a third of the
+planned current. The difference is local. A strong clock buffer draws its current at one point
+of a rail, and the drop from the nearest stack to that point grows with the rail resistance
+rather than with the average load. For example, the clock root buffer saw 22.1 mV with M1 rails
+alone and 9.29 mV with M1 and M2, close to the ratio of the two rail resistances (70 to 28
+ohm/um). The 1.33% is above our aim of 1% but well inside the limit, and leaves 1.67% for the
+grid above the block.
+
+Because the straps are fed along their length, their own resistance adds little. We therefore
+use a narrow strap at a short pitch, 0.16 um every 7.2 um per net instead of the planned 0.288
+um every 14.4 um. A 0.16 um strap blocks 4 M7 tracks of 0.064 um, half as many as the wider one,
+so halving the pitch keeps the straps at 4 of every 56 tracks (about 7% of M7) and halves the
+distance from any cell to a stack.
+
+The pitch has a second bound. Every macro must have a whole strap of each net over it, so that
+its M4 pins reach the grid. A 16.72 um macro is sure of that when the pitch plus the strap width
+is at most 16.72 um. With 7.2 + 0.16 um, every macro has at least two straps of each net.
+
+The M6 straps only tie the M7 straps together, so they are at minimum width and far apart. Each
+runs in the middle of a row, because a strap over a rail would block the rail's stacked vias,
+and the grid generator cannot join a strap and a rail along their length.
 
 Verification
 ============

@@ -58,3 +58,13 @@ that sign-off judges.
      - 99
      - 8,312
      - `Sign-off passes <03_signoff_layout.rst>`_
+   * - sign-off pass 3
+     - 09d4b89
+     - sign-off, function group left out
+     - +40
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,289
+     - `Third pass <04_signoff_layout_clean.rst>`_
