@@ -31,7 +31,7 @@ signoff_verdict() {
 }
 
 mkdir -p build/ci
-step function signoff_verdict build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+step function signoff_verdict build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 step flow make place-global
 step floorplan make check-floorplan
 step equivalence make equivalence EQUIV_NETLIST=build/stlb/4_1_global.v
