@@ -306,6 +306,7 @@ module stlb_tb;
   int inv_accepted = 0;
   int inv_completed = 0;
   longint inv_last_done = -1;
+  longint inv_last_accepted = -1;
   bit inv_offer_always = 1'b0;
 
   // context driver
@@ -513,8 +514,30 @@ module stlb_tb;
       fail_repeated("unknown", "a control output is unknown");
     end
 
-    // responses
     must_be_quiet = !core_rst_n && cycle >= core_fell + 2;
+
+    // Completion is taken before the responses of the same cycle, because a response in the
+    // cycle of inv_done must already carry the new translation.
+    if (inv_done === 1'b1 && !must_be_quiet) begin
+      if (inv_outstanding == 0) begin
+        fail("inv_done without an invalidation in progress");
+      end else begin
+        if (inv_accepted_by_asid[0] && cycle < inv_accepted_at[0] + NUM_SETS) begin
+          fail($sformatf("inv_done by ASID %0d cycles after acceptance, shorter than a scan of %0d sets",
+                         cycle - inv_accepted_at[0], NUM_SETS));
+        end
+        void'(inv_accepted_at.pop_front());
+        void'(inv_accepted_by_asid.pop_front());
+        inv_outstanding--;
+        inv_completed++;
+        inv_last_done = cycle;
+        if (inv_outstanding == 0) begin
+          model.invalidation_done();
+        end
+      end
+    end
+
+    // responses
     for (int p = 0; p < 3; p++) begin
       if (lk_rsp_valid[p] === 1'b1) begin
         if (must_be_quiet) begin
@@ -557,33 +580,20 @@ module stlb_tb;
     if (!core_rst_n && cycle >= core_fell + 1 && axi_rready !== 1'b0) begin
       fail_repeated("rready", $sformatf("axi_rready high in reset (reset fell %0d)", core_fell));
     end
-    if (((!core_rst_n && cycle >= core_fell + 3) || (core_rst_n && core_rose >= 0 && cycle < core_rose + CLEAR_CYCLES))
-        && ctx_idle !== 1'b1) begin
-      fail_repeated("ctx_idle", $sformatf("ctx_idle low in reset or in the clear (reset fell %0d, rose %0d)", core_fell,
-                                          core_rose));
+    if (core_rst_n && core_rose >= 0 && cycle >= core_rose + 2 && axi_rready !== 1'b1) begin
+      fail_repeated("rready_low", $sformatf("axi_rready low out of reset (reset rose %0d)", core_rose));
+    end
+
+    // ctx_idle is low from edge A + 1 through edge R, and high again in the clear
+    if (((!core_rst_n && cycle >= core_fell + 2) || (core_rst_n && cycle == core_rose + 1)) && ctx_idle !== 1'b0) begin
+      fail_repeated("ctx_idle_reset", $sformatf("ctx_idle high in reset (reset fell %0d)", core_fell));
+    end
+    if (core_rst_n && core_rose >= 0 && cycle >= core_rose + 2 && cycle < core_rose + CLEAR_CYCLES && ctx_idle !== 1'b1)
+    begin
+      fail_repeated("ctx_idle_clear", $sformatf("ctx_idle low in the clear after reset (reset rose %0d)", core_rose));
     end
     if (inv_outstanding != 0 && inv_done !== 1'b1 && inv_ready !== 1'b0) begin
       fail_repeated("inv_busy", "inv_ready high while an invalidation runs");
-    end
-
-    // invalidation completion
-    if (inv_done === 1'b1 && !must_be_quiet) begin
-      if (inv_outstanding == 0) begin
-        fail("inv_done without an invalidation in progress");
-      end else begin
-        if (inv_accepted_by_asid[0] && cycle < inv_accepted_at[0] + NUM_SETS) begin
-          fail($sformatf("inv_done by ASID %0d cycles after acceptance, shorter than a scan of %0d sets",
-                         cycle - inv_accepted_at[0], NUM_SETS));
-        end
-        void'(inv_accepted_at.pop_front());
-        void'(inv_accepted_by_asid.pop_front());
-        inv_outstanding--;
-        inv_completed++;
-        inv_last_done = cycle;
-        if (inv_outstanding == 0) begin
-          model.invalidation_done();
-        end
-      end
     end
 
     // ctx_idle must be low while a load or a PTE read is inside
@@ -879,6 +889,7 @@ module stlb_tb;
       inv_asid = 16'($urandom());
     end
     if (inv_valid && inv_ready === 1'b1) begin
+      inv_last_accepted = cycle;
       inv_outstanding++;
       inv_accepted_at.push_back(cycle);
       inv_accepted_by_asid.push_back(inv_by_asid);
@@ -1559,6 +1570,8 @@ module stlb_tb;
     int order[$];
     int held_reads[MSHRS];
     int waiting_reads[3];
+    bit [35:0] unassigned[$];
+    bit [15:0] asids[$];
     l2_settings(4, 30, 80);
     warm_pool(24, 0, 20);
 
@@ -1688,6 +1701,42 @@ module stlb_tb;
       expect_reads(held[MSHRS - 1], 0, "walk with every load flushed");
     end
 
+    // unassigned loads in the top entries, under two complementary ASIDs
+    asids = '{16'hA55A, 16'h5AA5};
+    foreach (asids[a]) begin
+      root_of[asids[a]] = tables.new_table(4);
+      set_context(asids[a]);
+      held.delete();
+      for (int i = 0; i < MSHRS; i++) begin
+        do begin
+          page = new_page(root_of[current_asid], PAGE_NORMAL);
+        end while (page[0] != 1'b0);
+        held.push_back(page);
+        l2_hold_next[leaf_of(page)] = 1'b1;
+        send(i % 3, page);
+        wait_accepted();
+      end
+      wait_held_pages(held, "every MSHR busy in bank 0");
+      unassigned.delete();
+      for (int i = 0; i < 8; i++) begin
+        do begin
+          page = new_page(root_of[current_asid], PAGE_NORMAL);
+        end while (page[0] != 1'b1);
+        unassigned.push_back(page);
+        send(i % 3, page);
+      end
+      wait_accepted();
+      wait_cycles(20);
+      foreach (held[i]) begin
+        l2_release(leaf_of(held[i]));
+      end
+      wait_quiet();
+      foreach (unassigned[i]) begin
+        expect_reads(unassigned[i], 0, $sformatf("unassigned page filled under ASID %04h", current_asid), i % 3);
+      end
+    end
+    set_context(16'd1);
+
     // misses beyond every MSHR, loads of several ports, in a steady stream
     l2_settings(20, 60, 70);
     fill_cold(60, 10, 20);
@@ -1702,6 +1751,8 @@ module stlb_tb;
   // ---------------------------------------------------------------------------------------------
   task automatic test_replay_order();
     bit [35:0] page;
+    bit [35:0] first;
+    bit [35:0] other;
     bit [51:0] leaf;
     bit [7:0] base;
     int order[$];
@@ -1732,6 +1783,43 @@ module stlb_tb;
       wait_quiet();
     end
 
+    // Parked entry 0 is left to a young load of MSHR 1, which then waits behind older replays
+    // while new misses of bank 0 look for the lowest free MSHR.
+    for (int delay = 0; delay < 8; delay += 2) begin
+      first = page_in_bank(0);
+      page = page_in_bank(0);
+      other = page_in_bank(1);
+      l2_hold_next[leaf_of(first)] = 1'b1;
+      l2_hold_next[leaf_of(page)] = 1'b1;
+      l2_hold_next[leaf_of(other)] = 1'b1;
+      base = reserve_ids(40);
+      send_id(0, first, base + 8'd30);
+      wait_accepted();
+      wait_held(leaf_of(first), "entry 0");
+      send_id(0, page, base);
+      wait_accepted();
+      wait_held(leaf_of(page), "entry 0");
+      flush(base + 8'd30);
+      wait_cycles(3);
+      for (int k = 1; k < 16; k++) begin
+        send_id(1, other, base + 8'(k));
+      end
+      wait_accepted();
+      wait_held(leaf_of(other), "entry 0");
+      send_id(0, page, base + 8'd35);
+      wait_accepted();
+      wait_cycles(10);
+      l2_release(leaf_of(page));
+      l2_release(leaf_of(other));
+      wait_cycles(delay);
+      for (int k = 0; k < 8; k++) begin
+        send(2, page_in_bank(0));
+      end
+      wait_cycles(80);
+      l2_release(leaf_of(first));
+      wait_quiet();
+    end
+
     // R1: a faulting walk, whose last replay meets a lookup of the same page in read or resolve
     for (int parked = 1; parked <= 3; parked++) begin
       for (int offset = 0; offset < 12; offset++) begin
@@ -1753,6 +1841,15 @@ module stlb_tb;
       end
     end
   endtask
+
+  // a fresh 4 KB page in the given bank
+  function automatic bit [35:0] page_in_bank(int bank);
+    bit [35:0] vpn;
+    do begin
+      vpn = new_page(root_of[current_asid], PAGE_NORMAL);
+    end while (vpn[0] != 1'(bank));
+    return vpn;
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   task automatic test_flush();
@@ -1891,6 +1988,9 @@ module stlb_tb;
     int reads;
     int done_before;
     int order[$];
+    longint planned;
+    bit [7:0] base;
+    load_record first_load;
     l2_settings(2, 20, 100);
     warm_pool(30, 10, 0);
 
@@ -2013,6 +2113,71 @@ module stlb_tb;
     send(2, page);
     wait_quiet();
 
+    // fill taken after the scan
+    for (int offset = -2; offset <= 3; offset++) begin
+      page = new_page(root_of[1], PAGE_NORMAL);
+      leaf = leaf_of(page);
+      l2_hold_next[leaf] = 1'b1;
+      send(0, page);
+      wait_held(leaf, "fill taken after the scan");
+      change_pte(leaf, remapped_leaf(leaf));
+      done_before = inv_completed;
+      if (offset < 0) begin
+        planned = cycle + 1;
+        invalidate(1'b0, page, 16'd1, 1'b0);
+        wait_cycles(-offset);
+        l2_release(leaf);
+      end else begin
+        l2_release(leaf);
+        wait_cycles(offset);
+        planned = cycle + 1;
+        invalidate(1'b0, page, 16'd1, 1'b0);
+      end
+      while (inv_completed == done_before) begin
+        @(cycle_done);
+      end
+      if (inv_last_accepted != planned) begin
+        fail($sformatf("fill taken after the scan: invalidation taken in cycle %0d, planned %0d", inv_last_accepted,
+                       planned));
+      end
+      wait_quiet();
+      expect_walk(page, $sformatf("fill taken after the scan, invalidation %0d cycles from the last R beat", offset));
+    end
+
+    // MSHR freed under its last replay
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int second = 0; second < 2; second++) begin
+        page = new_page(root_of[1], PAGE_NORMAL);
+        leaf = leaf_of(page);
+        l2_hold_next[leaf] = 1'b1;
+        base = reserve_ids(2);
+        send_id(0, page, base);
+        wait_accepted();
+        first_load = model.live[base];
+        wait_held(leaf, "MSHR freed under its last replay");
+        change_pte(leaf, remapped_leaf(leaf));
+        done_before = inv_completed;
+        planned = cycle + 1;
+        invalidate(1'b0, page, 16'd1, 1'b0);
+        wait_cycles(delay);
+        l2_release(leaf);
+        if (second == 1) begin
+          send_id(1 + delay % 2, page, base + 8'd1);
+        end
+        while (inv_completed == done_before) begin
+          @(cycle_done);
+        end
+        wait_quiet();
+        if (inv_last_accepted != planned) begin
+          fail($sformatf("last replay: invalidation taken in cycle %0d, planned %0d", inv_last_accepted, planned));
+        end
+        if (first_load.response_cycle < 0 || first_load.response_cycle >= inv_last_done) begin
+          fail($sformatf("last replay: load %02h answered in cycle %0d, inv_done in cycle %0d", base,
+                         first_load.response_cycle, inv_last_done));
+        end
+      end
+    end
+
     // invalidations by VA and by ASID under traffic, with remaps
     fill_cold(100, 5, 30);
     gen_mode = GEN_POOL;
@@ -2030,11 +2195,22 @@ module stlb_tb;
     gen_cold_pct = 0;
   endtask
 
+  function automatic bit set_in_use(bit [8:0] low);
+    foreach (used_vpn[vpn]) begin
+      if (vpn[8:0] == low) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   task automatic test_parity();
     bit [35:0] page;
     bit [35:0] second;
     bit [35:0] walk_page;
+    bit [35:0] set_pages[3];
+    bit [8:0] set_low;
     bit [31:0] value;
     bit [31:0] log_value;
     int reads;
@@ -2082,6 +2258,59 @@ module stlb_tb;
     if (value != 3) begin
       fail($sformatf("parity event counter %0d after three errors", value));
     end
+    apb_write_ok(REG_CLEAR, 32'h1);
+
+    // errors in ways 1 and 2 of an empty set, in each bank
+    set_low = 9'h0A6;
+    while (set_in_use(set_low) || set_in_use(set_low | 9'd1)) begin
+      set_low = set_low + 9'd2;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int way = 0; way < 3; way++) begin
+        set_pages[way] = compose(1, 12, way, set_low | 9'(bank));
+        void'(tables.map(root_of[1], set_pages[way], 1, random_ppn(), random_flags()));
+      end
+      lookup_alone(set_pages[0], reads);
+      for (int way = 1; way < 3; way++) begin
+        apb_write_ok(REG_INJECT, 32'h1);
+        lookup_alone(set_pages[way], reads);
+        expect_reads(set_pages[way], 1, $sformatf("parity error in way %0d of bank %0d", way, bank));
+        log_value = 32'h8000_0000 | (32'(bank) << 20) | (32'(way) << 16) | 32'(set_low[8:1]);
+        apb_expect(REG_PERR_LOG, log_value, 32'hC133_00FF, $sformatf("STLB parity log, way %0d of bank %0d", way, bank));
+        apb_write_ok(REG_CLEAR, 32'h1);
+      end
+    end
+
+    // walk-cache errors at other levels and ways
+    void'(tables.map(root_of[1], compose(5, 40, 0, 3), 1, random_ppn(), random_flags()));
+    lookup_alone(compose(5, 40, 0, 3), reads);
+    void'(tables.map(root_of[1], compose(5, 168, 0, 3), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(5, 168, 1, 3), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(5, 0, 100, 3), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(5, 0, 100, 4), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(133, 0, 0, 3), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(133, 1, 0, 3), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(5, 41, 0, 3), 1, random_ppn(), random_flags()));
+    void'(tables.map(root_of[1], compose(5, 41, 1, 3), 1, random_ppn(), random_flags()));
+    apb_write_ok(REG_INJECT, 32'h2);
+    expect_reads(compose(5, 41, 0, 3), 3, "walk that fills level 3 way 0");
+    expect_reads(compose(5, 41, 1, 3), 3, "walk past a level 3 entry with a parity error");
+    apb_expect(REG_PERR_LOG, 32'h8110_0029, 32'hC133_00FF, "walk-cache parity log, level 3 way 0");
+    apb_write_ok(REG_CLEAR, 32'h1);
+    apb_write_ok(REG_INJECT, 32'h2);
+    expect_reads(compose(5, 168, 0, 3), 3, "walk that fills level 3 way 1");
+    expect_reads(compose(5, 168, 1, 3), 3, "walk past a level 3 entry with a parity error");
+    apb_expect(REG_PERR_LOG, 32'h8111_0028, 32'hC133_00FF, "walk-cache parity log, level 3 way 1");
+    apb_write_ok(REG_CLEAR, 32'h1);
+    apb_write_ok(REG_INJECT, 32'h2);
+    expect_reads(compose(5, 0, 100, 3), 2, "walk that fills level 2 way 0");
+    expect_reads(compose(5, 0, 100, 4), 2, "walk past a level 2 entry with a parity error");
+    apb_expect(REG_PERR_LOG, 32'h8120_0064, 32'hC133_00FF, "walk-cache parity log, level 2 way 0");
+    apb_write_ok(REG_CLEAR, 32'h1);
+    apb_write_ok(REG_INJECT, 32'h2);
+    expect_reads(compose(133, 0, 0, 3), 4, "walk that fills level 4 way 1");
+    expect_reads(compose(133, 1, 0, 3), 4, "walk past a level 4 entry with a parity error");
+    apb_expect(REG_PERR_LOG, 32'h8101_0005, 32'hC133_00FF, "walk-cache parity log, level 4 way 1");
     apb_write_ok(REG_CLEAR, 32'h1);
 
     // parity errors under traffic
@@ -2160,6 +2389,14 @@ module stlb_tb;
       end
       wait_quiet();
     end
+
+    // PS is ignored at level 1, whatever the low PPN bits
+    for (int k = 0; k < 4; k++) begin
+      page = new_page(root_of[1], PAGE_NORMAL);
+      tables.words[leaf_of(page)] = page_tables::leaf_pte(random_ppn() | 40'(k + 1), 1'b1, random_flags());
+      send(k % 3, page);
+    end
+    wait_quiet();
 
     // SLVERR on a leaf PTE: every lookup faults and walks again
     page = new_page(root_of[1], PAGE_NORMAL);
@@ -2268,13 +2505,30 @@ module stlb_tb;
       end
     end
 
-    // writes to read-only registers are ignored without an error, and address bits 1:0 are ignored
+    // writes to read-only registers are ignored without an error
     apb_write_ok(REG_PERR_LOG, 32'hFFFF_FFFF);
     apb_write_ok(REG_STATUS, 32'hFFFF_FFFF);
     apb_write_ok(REG_EVENT, 32'h1234_5678);
     apb_expect(REG_PERR_LOG, 32'h0, 32'hFFFF_FFFF, "PERR_LOG after a write");
     apb_expect(REG_EVENT, 32'h0, 32'hFFFF_FFFF, "event counter 0 after a write");
-    apb_expect(REG_CTRL | 12'h3, 32'h3, 32'hFFFF_FFFF, "CTRL at byte address 3");
+
+    // misaligned addresses fail and change nothing
+    for (int offset = 1; offset < 4; offset++) begin
+      apb_read(REG_CTRL | 12'(offset), value, error);
+      if (!error || value != 0) begin
+        fail($sformatf("read of misaligned %03h gave pslverr %0d data %08h", offset, error, value));
+      end
+      apb_write(REG_CTRL | 12'(offset), 32'h0, error);
+      if (!error) begin
+        fail($sformatf("write to misaligned %03h gave no pslverr", offset));
+      end
+      apb_write(REG_INJECT | 12'(offset), 32'h3, error);
+      if (!error) begin
+        fail($sformatf("write to misaligned %03h gave no pslverr", 12'h004 | 12'(offset)));
+      end
+    end
+    apb_expect(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL after misaligned writes");
+    apb_expect(REG_INJECT, 32'h0, 32'hFFFF_FFFF, "INJECT after misaligned writes");
 
     // CTRL bits, with lookups running in the core clock
     l2_settings(2, 20, 90);
@@ -2437,6 +2691,9 @@ module stlb_tb;
     lookup_alone(page, reads);
     core_reset(CORE_RESET_CYCLES);
     wait_ready();
+    for (int i = 0; i < 12; i++) begin
+      apb_expect(REG_EVENT + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("event counter %0d after core reset", i));
+    end
     lookup_alone(page, reads);
     if (reads == 0) begin
       fail("a page cached before the core reset hit after it");
