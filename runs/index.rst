@@ -68,3 +68,13 @@ that sign-off judges.
      - 0
      - 8,289
      - `Third pass <04_signoff_layout_clean.rst>`_
+   * - whole sign-off, recorded
+     - 0efb21c
+     - SIGNOFF PASS
+     - +40
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,289
+     - `Whole sign-off <05_full_signoff.rst>`_
