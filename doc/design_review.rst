@@ -4,7 +4,7 @@ Seaside-STLB design review
 
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. Rows R1 to R12 are the findings of that review (*Seaside-STLB plan review*). Rows S1
-to S5 come from the second review, of the rules settled while the protocol models were written.
+to S5 come from a second reading of the plan and the requirements, in which nothing was run.
 Rows M1 and M2 are the two faults that the protocol models found afterwards. Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
