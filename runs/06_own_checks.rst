@@ -1,0 +1,50 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input made for the purpose, in a
+scratch copy that was not committed, and failed as it should. The good inputs are the builds of
+the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - upper layers (``make check-layers``)
+     - a copy of the GDS with one box on layer 80/0
+     - ``M8 (80/0): 1 shapes``, exit 1
+   * - clock script (``make clock-report``)
+     - eight buffers inserted in front of one flop's clock pin
+     - insertion 418 ps and skew 195 ps, both FAIL
+   * - utilization and region density (``make utilization``)
+     - the density limit lowered to 20%
+     - FAIL on the south band
+   * - floorplan and scan targets (``make check-floorplan``)
+     - one bank macro turned to MY; a placement written without legalization
+     - orientation, grid and halo FAIL; ``cells inside a macro halo: 500``
+   * - CI flow through global placement
+     - an SDC line naming a port that does not exist
+     - the placement stage stopped with exit 2
+   * - SLVT share (``scripts/vt_share.tcl``)
+     - a netlist copy with every RVT cell renamed to SLVT; an empty and a missing file
+     - 96.4%, exit 1; exit 2 for the other two
+   * - stack set-up (``flow/stack.tcl``)
+     - a copy of the kit with the M9 layer renamed
+     - exit 1, ``layers above M7 are {V7 M8 V8 M9X V9 Pad}``
+   * - equivalence (``make equivalence``)
+     - a netlist with one AND gate changed to OR
+     - NOT-EQUIVALENT, make failed
+   * - scan chains and shift simulation (``make scan-sim``)
+     - one chain link cut; two links swapped; chain 7 ending on a synchronizer's first stage
+     - ``chain 3: broken``, 657 bits failed; 322 bits failed; ``ends on the synchronizer first stage``
+   * - X check after reset (``make xcheck``)
+     - a copy of the bench with ``ctx_idle`` forced to X
+     - exit 1, 866 unknown cycles
+   * - protocol models (``make model``)
+     - the MSHR free rule without the merge in flight; the read-stage bypass removed
+     - ``mshr_owner_consistent`` failed; ``one_fillable_mshr_per_page`` failed
+   * - RTL assertion ``a_one_fillable_mshr_per_page``
+     - an RTL copy without the bypass, in a unit harness
+     - the assertion fired
