@@ -78,3 +78,6 @@ that sign-off judges.
      - 0
      - 8,289
      - `Whole sign-off <05_full_signoff.rst>`_
+
+The bad inputs on which each of the project's own checks was seen to fail are listed in
+`Own checks seen to fail <06_own_checks.rst>`_.
