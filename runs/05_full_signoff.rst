@@ -53,3 +53,14 @@ flops (62, 47 and 40 ps), the SLVT share (0.1%), the GDS on M8, M9, V7 and V8 (n
 scan shift simulation (8 chains, 9,344 flops, all bits right) and the X check after reset.
 Left out or sampled by sign-off, as it notes: DRC on 100 of 496 windows, 72 of 30,323 RTL compare
 points on random cycles, and power and IR drop resting on the specification's macro powers.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit 915e956, with nothing built: synthesis,
+the whole flow, the own checks, the hand-off views and the sign-off command. It rebuilt the same
+layout (insertion 333.8 ps and skew 61.9 ps at SS, the same as above) and passed the record check
+against the committed figures::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS stlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

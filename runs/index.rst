@@ -78,6 +78,16 @@ that sign-off judges.
      - 0
      - 8,289
      - `Whole sign-off <05_full_signoff.rst>`_
+   * - clean rebuild, ``make signoff``
+     - 915e956
+     - SIGNOFF PASS, record passed
+     - +40
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,289
+     - `Whole sign-off <05_full_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
