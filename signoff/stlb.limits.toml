@@ -133,3 +133,8 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"          # longest uncontended hit, request to response
 max = 5
+
+[[goal]]
+figure = "die_area_um2"                      # outline fixed at RTL freeze: 152.496 x 300.240 um
+min = 45785
+max = 45786
