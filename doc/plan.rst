@@ -1316,6 +1316,10 @@ The RTL holds these assertions, and they are live in every run.
    * - ``a_one_hit``
      - at most one way of a set hits, for lookups and fill reads
 
+Immediate assertions of the same kind check that every assigned parked entry, the replay pick
+and every PTE response name an MSHR below ``NUM_MSHR``. These are the numbers that could read
+past the end of an MSHR table (see `X sources`_).
+
 The testbench asserts that its context driver changes ``ctx_root_ppn`` only when allowed. Every
 other rule of this document is checked by the reference model at the ports.
 
@@ -1326,6 +1330,48 @@ Short scripts of the project cover what the sign-off command does not: a four-st
 which no control output is unknown after reset, a scan shift simulation through every chain, the
 insertion delay and skew of the clock tree, the upper-layer check of the GDS, and the floorplan
 and scan targets of the placed design.
+
+X sources
+~~~~~~~~~
+
+The equivalence check compares each netlist with a reference written from the RTL, and it takes
+an x of that reference as a value that the netlist must match whatever it is. The RTL must
+therefore hold no x source: no read past the end of an array, no ``case`` without a default, no
+unassigned branch and no x literal. The check stops when the reference reports one. With 12 MSHRs
+an MSHR number has four bits and can name 16, so every read by MSHR number needs a guard. The
+places below were found at RTL freeze and closed in the RTL without a change of function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Place
+     - Why it could be x
+     - Guard
+   * - MSHR payload (``stlb_mshr_file``): walk start (``walk_req_vpn``, ``walk_req_asid``), STLB
+       fill (``fill_vpn`` to ``fill_size``) and the replay register
+     - a four-bit number indexes 12 rows
+     - the payload tables have zero rows 12 to 15
+   * - wakeup of the parked loads (``stlb_parked_loads``, ``mshr_done[mshr_q[k]]``)
+     - the same
+     - the done flags are widened with zeros to 16, and an assertion checks the entry's number
+   * - walk slots (``stlb_walker``): PTE address at issue, ``pte_level``, ``pte_low_vpn`` and
+       ``pte_perm`` at the response, and the walk-cache fill
+     - a four-bit number indexes 12 slots
+     - each slot is compared with the number, so a number past the last slot reads zero, and an
+       assertion checks the number of each PTE response
+   * - parity report set (``stlb_walk_cache``, ``compare_key[perr_first_level]``)
+     - a two-bit level indexes three keys
+     - the set is chosen in the same priority chain as the level
+   * - ``request`` flop of the APB slave (``stlb_apb``)
+     - its set and clear arms are exclusive and have no final ``else``, so the reference leaves
+       the value open where neither acts
+     - one load condition (``launch || finish``) that loads ``launch``
+
+No guard acts in a reachable state. The numbers for walk start, STLB fill, PTE issue and
+walk-cache fill each encode the lowest set bit of a 12-bit vector, so they stay below 12 in every
+state, and the parity level is at most 2. The numbers held by the parked entries and the replay pick, and the number of a PTE
+response, come from state, and the assertions above cover them in every run.
 
 Protocol models
 ===============

@@ -131,10 +131,8 @@ module stlb_apb
   always_ff @(posedge pclk) begin
     if (!presetn_q) begin
       request <= 1'b0;
-    end else if (launch) begin
-      request <= 1'b1;
-    end else if (finish) begin
-      request <= 1'b0;
+    end else if (launch || finish) begin
+      request <= launch;
     end
   end
 

@@ -82,6 +82,7 @@ module stlb_mshr_file
 );
 
   localparam int MSHR_W = $clog2(NUM_MSHR);
+  localparam int MSHR_ROWS = 2 ** MSHR_W;
 
   function automatic logic [NUM_MSHR-1:0] lowest_set(logic [NUM_MSHR-1:0] vector);
     return vector & (~vector + 1'b1);
@@ -112,12 +113,12 @@ module stlb_mshr_file
   logic [NUM_MSHR-1:0]                started_q;
   logic [NUM_MSHR-1:0]                done_q;
   logic [NUM_MSHR-1:0]                fill_wait_q;
-  logic [NUM_MSHR-1:0][VPN_W-1:0]     vpn_q;
-  logic [NUM_MSHR-1:0][ASID_W-1:0]    asid_q;
-  logic [NUM_MSHR-1:0][PPN_W-1:0]     ppn_q;
-  logic [NUM_MSHR-1:0][ATTR_W-1:0]    attr_q;
-  logic [NUM_MSHR-1:0]                fault_q;
-  logic [NUM_MSHR-1:0][1:0]           size_q;
+  logic [MSHR_ROWS-1:0][VPN_W-1:0]    vpn_q;
+  logic [MSHR_ROWS-1:0][ASID_W-1:0]   asid_q;
+  logic [MSHR_ROWS-1:0][PPN_W-1:0]    ppn_q;
+  logic [MSHR_ROWS-1:0][ATTR_W-1:0]   attr_q;
+  logic [MSHR_ROWS-1:0]               fault_q;
+  logic [MSHR_ROWS-1:0][1:0]          size_q;
   logic                               fill_busy_q;
   logic [MSHR_W-1:0]                  fill_mshr_q;
 
@@ -495,6 +496,17 @@ module stlb_mshr_file
     assign attr_q[m] = attr;
     assign fault_q[m] = fault;
     assign size_q[m] = size;
+  end
+
+  // The payload is padded with zero rows up to 2^MSHR_W, so a read by MSHR number never passes
+  // the end. With 12 MSHRs the numbers 12 to 15 would otherwise read x.
+  for (genvar m = NUM_MSHR; m < MSHR_ROWS; m++) begin : g_zero_row
+    assign vpn_q[m] = '0;
+    assign asid_q[m] = '0;
+    assign ppn_q[m] = '0;
+    assign attr_q[m] = '0;
+    assign fault_q[m] = 1'b0;
+    assign size_q[m] = '0;
   end
 
   // status

@@ -45,6 +45,7 @@ module stlb_parked_loads
 );
 
   localparam int MSHR_W = $clog2(NUM_MSHR);
+  localparam int MSHR_ROWS = 2 ** MSHR_W;
   localparam int NUM_PAIRS = NUM_PARKED * (NUM_PARKED - 1) / 2;
 
   // position of the age bit of entries low < high
@@ -119,12 +120,17 @@ module stlb_parked_loads
   end
 
   // wakeup and replay select
+  // The done flags are widened with zeros to 2^MSHR_W, so an entry's MSHR number never reads
+  // past the end (x with 12 MSHRs).
+  logic [MSHR_ROWS-1:0]  done_by_mshr;
   logic [NUM_PARKED-1:0] ready;
   logic [NUM_PARKED-1:0] replay_pick;
 
+  assign done_by_mshr = MSHR_ROWS'(mshr_done);
+
   always_comb begin
     for (int k = 0; k < NUM_PARKED; k++) begin
-      ready[k] = valid_q[k] && assigned_q[k] && mshr_done[mshr_q[k]];
+      ready[k] = valid_q[k] && assigned_q[k] && done_by_mshr[mshr_q[k]];
     end
     for (int k = 0; k < NUM_PARKED; k++) begin
       replay_pick[k] = ready[k] && !(|(ready & older_than[k]));
@@ -368,6 +374,18 @@ module stlb_parked_loads
       free_count <= 6'(NUM_PARKED);
     end else begin
       free_count <= free_now - {5'b0, insert_valid[0]} - {5'b0, insert_valid[1]};
+    end
+  end
+
+  // every assigned entry names an existing MSHR
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < NUM_PARKED; k++) begin
+        assert (!(valid_q[k] && assigned_q[k]) || mshr_q[k] < NUM_MSHR)
+          else $error("parked entry %0d names MSHR %0d, past the last one", k, mshr_q[k]);
+      end
+      assert (!pick_valid || pick_mshr < NUM_MSHR)
+        else $error("replay of MSHR %0d, past the last one", pick_mshr);
     end
   end
 

@@ -490,6 +490,7 @@ module stlb_walk_cache
   logic                 perr_any;
   logic [1:0]           perr_first_level;
   logic                 perr_first_way;
+  logic [WC_SET_W-1:0]  perr_first_set;
 
   assign level_checked[0] = compare_lookup || (fill_state == FILL_COMPARE && fill_level_q == 2'd0);
   assign level_checked[1] = compare_lookup || (fill_state == FILL_COMPARE && fill_level_q == 2'd1);
@@ -504,21 +505,27 @@ module stlb_walk_cache
     if (perr_flags[0]) begin
       perr_first_level = 2'd0;
       perr_first_way = 1'b0;
+      perr_first_set = compare_key[0][WC_SET_W-1:0];
     end else if (perr_flags[1]) begin
       perr_first_level = 2'd0;
       perr_first_way = 1'b1;
+      perr_first_set = compare_key[0][WC_SET_W-1:0];
     end else if (perr_flags[2]) begin
       perr_first_level = 2'd1;
       perr_first_way = 1'b0;
+      perr_first_set = compare_key[1][WC_SET_W-1:0];
     end else if (perr_flags[3]) begin
       perr_first_level = 2'd1;
       perr_first_way = 1'b1;
+      perr_first_set = compare_key[1][WC_SET_W-1:0];
     end else if (perr_flags[4]) begin
       perr_first_level = 2'd2;
       perr_first_way = 1'b0;
+      perr_first_set = compare_key[2][WC_SET_W-1:0];
     end else begin
       perr_first_level = 2'd2;
       perr_first_way = 1'b1;
+      perr_first_set = compare_key[2][WC_SET_W-1:0];
     end
   end
 
@@ -534,7 +541,7 @@ module stlb_walk_cache
     if (perr_any) begin
       perr_level <= perr_first_level;
       perr_way <= perr_first_way;
-      perr_set <= compare_key[perr_first_level][WC_SET_W-1:0];
+      perr_set <= perr_first_set;
     end
   end
 

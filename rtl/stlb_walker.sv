@@ -190,11 +190,30 @@ module stlb_walker
   logic [NUM_MSHR-1:0] issue_first;
   logic [NUM_MSHR-1:0] issue_select;
   logic [MSHR_W-1:0]   issue_mshr;
+  logic [PPN_W-1:0]    issue_table;
+  logic [1:0]          issue_level;
+  logic [VPN_W-1:0]    issue_vpn;
   logic [PA_W-1:0]     issue_addr;
 
   assign issue_first = slot_issue & (~slot_issue + NUM_MSHR'(1));
   assign issue_mshr = MSHR_W'(onehot_index(16'(issue_first)));
-  assign issue_addr = {slot_table[issue_mshr], table_index(slot_level[issue_mshr], slot_vpn[issue_mshr]), 3'b000};
+
+  // The walk slots are read by comparing the MSHR number with each slot, so that a number past
+  // the last slot reads zero. A read by index would give x there, as the number has MSHR_W bits.
+  always_comb begin
+    issue_table = '0;
+    issue_level = '0;
+    issue_vpn = '0;
+    for (int m = 0; m < NUM_MSHR; m++) begin
+      if (issue_mshr == MSHR_W'(m)) begin
+        issue_table = slot_table[m];
+        issue_level = slot_level[m];
+        issue_vpn = slot_vpn[m];
+      end
+    end
+  end
+
+  assign issue_addr = {issue_table, table_index(issue_level, issue_vpn), 3'b000};
   assign read_fire = (|slot_issue) && read_ready;
   assign issue_select = read_fire ? issue_first : '0;
 
@@ -218,9 +237,19 @@ module stlb_walker
   logic [NUM_MSHR-1:0] finish_select;
   logic [NUM_MSHR-1:0] descend_select;
 
-  assign pte_level = slot_level[rsp_mshr];
-  assign pte_low_vpn = slot_vpn[rsp_mshr][17:0];
-  assign pte_perm = slot_perm[rsp_mshr];
+  always_comb begin
+    pte_level = '0;
+    pte_low_vpn = '0;
+    pte_perm = '0;
+    for (int m = 0; m < NUM_MSHR; m++) begin
+      if (rsp_mshr == MSHR_W'(m)) begin
+        pte_level = slot_level[m];
+        pte_low_vpn = slot_vpn[m][17:0];
+        pte_perm = slot_perm[m];
+      end
+    end
+  end
+
   assign pte_ppn = rsp_data[51:12];
   assign pte_large = rsp_data[PTE_PS];
 
@@ -253,12 +282,35 @@ module stlb_walker
   logic [NUM_MSHR-1:0] fill_first;
   logic [NUM_MSHR-1:0] fill_select;
   logic [MSHR_W-1:0]   fill_mshr;
+  logic [1:0]          fill_level;
+  logic [VPN_W-1:0]    fill_vpn;
+  logic [ASID_W-1:0]   fill_asid;
+  logic [PPN_W-1:0]    fill_table;
+  logic [2:0]          fill_perm;
   logic                fill_valid;
   logic                fill_ready;
 
   assign fill_candidates = slot_fill & ~slot_nofill & ~mshr_nofill;
   assign fill_first = fill_candidates & (~fill_candidates + NUM_MSHR'(1));
   assign fill_mshr = MSHR_W'(onehot_index(16'(fill_first)));
+
+  always_comb begin
+    fill_level = '0;
+    fill_vpn = '0;
+    fill_asid = '0;
+    fill_table = '0;
+    fill_perm = '0;
+    for (int m = 0; m < NUM_MSHR; m++) begin
+      if (fill_mshr == MSHR_W'(m)) begin
+        fill_level = slot_level[m];
+        fill_vpn = slot_vpn[m];
+        fill_asid = slot_asid[m];
+        fill_table = slot_table[m];
+        fill_perm = slot_perm[m];
+      end
+    end
+  end
+
   assign fill_valid = wc_enable && !wc_clear && (|fill_candidates);
   assign fill_select = (fill_valid && fill_ready) ? fill_first : '0;
 
@@ -417,11 +469,11 @@ module stlb_walker
     .hit_perm     (cache_perm),
     .fill_valid   (fill_valid),
     .fill_ready   (fill_ready),
-    .fill_level   (2'd2 - slot_level[fill_mshr]),
-    .fill_vpn     (slot_vpn[fill_mshr][VPN_W-1:9]),
-    .fill_asid    (slot_asid[fill_mshr]),
-    .fill_ppn     (slot_table[fill_mshr]),
-    .fill_perm    (slot_perm[fill_mshr]),
+    .fill_level   (2'd2 - fill_level),
+    .fill_vpn     (fill_vpn[VPN_W-1:9]),
+    .fill_asid    (fill_asid),
+    .fill_ppn     (fill_table),
+    .fill_perm    (fill_perm),
     .clear        (wc_clear),
     .inject       (wc_inject),
     .inject_done  (wc_inject_done),
@@ -470,6 +522,8 @@ module stlb_walker
     if (rst_n) begin
       assert (!start_accept || !slot_active[walk_req_mshr])
         else $error("walk start for a busy walk slot");
+      assert (!rsp_valid || rsp_mshr < NUM_MSHR)
+        else $error("PTE data for MSHR %0d, past the last walk slot", rsp_mshr);
       assert (!rsp_valid || slot_reading[rsp_mshr])
         else $error("PTE data for a walk with no read outstanding");
       assert (!resume_valid || (slot_active[resume_mshr] && !slot_issue[resume_mshr] && !slot_reading[resume_mshr]))

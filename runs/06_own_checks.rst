@@ -48,3 +48,10 @@ the runs above.
    * - RTL assertion ``a_one_fillable_mshr_per_page``
      - an RTL copy without the bypass, in a unit harness
      - the assertion fired
+   * - x sources of the equivalence reference (``make equivalence``)
+     - an RTL copy with the parked-load wakeup read back to ``mshr_done[mshr_q[k]]``
+     - stopped before the proof with exit 1, naming the read past the end at
+       ``stlb_parked_loads.sv:133``
+   * - RTL assertions on MSHR numbers (parked entry, replay pick, PTE response)
+     - an RTL copy with each bound lowered from ``NUM_MSHR`` to 1, ``+test=miss_merge``
+     - all three fired, the simulator exited 1
