@@ -5,7 +5,8 @@ EQCHECK_DIR ?= $(SYNTH_DIR)/eqcheck
 EQCHECK_WALL_S ?= 900
 EQCHECK_THREADS ?= 8
 
-# Where the reference holds an x (a read past the end of an array, say), golden_x: dont_care lets the netlist take any value there.
+# The job runs under golden_x: free, where the netlist must agree whatever value an x of the reference takes.
+# A reference with any x source is refused before the run, so every such place must be closed in the RTL.
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the resolved folder with the inputs in in/.
 .PHONY: equivalence
 equivalence:
@@ -17,13 +18,18 @@ equivalence:
 	$(GATESYN) ref --top stlb -G NUM_MSHR=$(NUM_MSHR) $$(for lib in $$libs; do printf -- '--lib %s ' $$lib; done) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	@if grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/findings.txt; then \
+	  echo "eqcheck: the reference of the RTL holds x sources, which golden_x: free does not allow:"; \
+	  grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/findings.txt | sed 's/^/  /'; \
+	  grep -E '^warning .*pass the end' $(EQCHECK_DIR)/in/findings.txt | cut -d: -f1-2 | sed 's/^warning /  read past the end at /'; \
+	  echo "eqcheck: guard each of them in the RTL (findings in $(EQCHECK_DIR)/in/findings.txt)"; \
+	  exit 1; \
+	fi
 	perl -0pe 's/(module\s+stlb\s*\([^;]*?)\s*,\s*scan_out\b/$$1/s; s/^(\s*)output(\s+\[7:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
 	  $(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
 	@! grep -qE '^\s*output.*\bscan_out\b' $(EQCHECK_DIR)/in/netlist.v || { echo "eqcheck: scan_out is still a port of the netlist copy"; exit 1; }
 	cp -r $(SYNTH_DIR)/1_synth_stages $(EQCHECK_DIR)/in/stages
 	libs=$$(echo 'source build/platform/platform.tcl; puts [join $$::platform(libs_ss) {, }]' | tclsh) && \
-	golden_x=free && \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/findings.txt; then golden_x=dont_care; fi && \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -32,7 +38,7 @@ equivalence:
 	  "verilog_design2_top: 'stlb'" \
 	  "liberty_files: [$$libs]" \
 	  "mode: replace" \
-	  "golden_x: $$golden_x" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk', 'pclk']" \
 	  "control_rule: off" \
