@@ -131,14 +131,40 @@ ci:
 	scripts/ci.sh
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner, so the fast
-# model never takes the slow corner's delays), netlist, SPEF and SDC
+# model never takes the slow corner's delays), netlist, SPEF and one stand-alone SDC a mode
 VIEWS := $(RESULTS)/views
-.PHONY: views
+VIEW_MODES := func shift
+.PHONY: views views-check views-report
 views: final
 	@mkdir -p $(VIEWS)
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode SDC"; \
+	  VIEW_MODE=$$mode $(PNR_RUN) flow/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
+	done
 	@for corner in ss ff; do \
 	  echo "views: $$corner"; \
 	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/final.spef $(RESULTS)/final.sdc $(VIEWS)/
+	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/final.spef $(VIEWS)/
 	@ls $(VIEWS)
+
+# Read-back of each hand-off SDC against its source, mode by mode, at SS and FF, one session each.
+# HANDOFF_SDC points the check at another folder of SDCs, and READBACK moves its results.
+READBACK ?= $(RESULTS)/readback
+HANDOFF_SDC ?= $(VIEWS)
+views-check:
+	@mkdir -p $(READBACK)
+	@for mode in $(VIEW_MODES); do for corner in ss ff; do \
+	  for run in source:constraints/stlb_$$mode.sdc handoff:$(HANDOFF_SDC)/stlb_$$mode.sdc; do \
+	    name=$${mode}_$${corner}_$${run%%:*}; rm -f $(READBACK)/$$name.tsv; \
+	    READBACK_CORNER=$$corner READBACK_SDC=$${run#*:} READBACK_OUT=$(READBACK)/$$name.tsv \
+	      $(PNR_RUN) scripts/sdc_readback.tcl > $(READBACK)/$$name.log 2>&1 || tail -5 $(READBACK)/$$name.log; \
+	  done; \
+	done; done
+	@tclsh scripts/sdc_compare.tcl $(READBACK) $(HANDOFF_SDC) > $(READBACK)/views_check.txt; status=$$?; \
+	  cat $(READBACK)/views_check.txt; exit $$status
+
+# Figures of the built views, for the run record and the integration notes
+views-report:
+	@mkdir -p $(REPORTS)
+	python3 scripts/views_report.py $(RESULTS) $(REPORTS)/views_report.txt

@@ -48,6 +48,9 @@ the runs above.
    * - RTL assertion ``a_one_fillable_mshr_per_page``
      - an RTL copy without the bypass, in a unit harness
      - the assertion fired
+   * - hand-off SDC read-back (``make views-check``)
+     - a copy of the hand-off func SDC with the ``scan_en`` input delay raised from 555 to 565 ps
+     - func FF setup -10.045 ps against the source, ``scan_en setup: port slack differs by -10.045 ps``, exit 1
    * - x sources of the equivalence reference (``make equivalence``)
      - an RTL copy with the parked-load wakeup read back to ``mshr_done[mshr_q[k]]``
      - stopped before the proof with exit 1, naming the read past the end at
