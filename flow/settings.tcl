@@ -103,11 +103,13 @@ set pin_layer_horizontal_edges M5
 
 # power grid
 set m7_width 0.16
-set m7_pitch 7.2
+set m7_pitch 3.6
 set m6_width 0.032
 set m6_pitch_rows 78
 set rail_width 0.018
 set via_cut_pitch_m6_m7 0.078
+# M2 past the outer V1 cuts of a rail stack: the 5 nm end cap of the V1 corner rule, with margin
+set m2_end_cap 0.007
 
 # placement
 set place_density 0.62

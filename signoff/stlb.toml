@@ -2,10 +2,14 @@ include = "signoff/stlb.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder of the layout under judgement (-D build=FOLDER for a trial layout)
+[vars]
+build = "build/stlb"
+
 [files]
-synth = "build/stlb/1_synth.v"
-def = "build/stlb/final.def"
-gds = "build/stlb/final.gds"
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
