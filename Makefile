@@ -43,7 +43,8 @@ floorplan: synth
 pdn: floorplan
 	$(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb flow/pdn.tcl)
 
-PLACE_INPUTS := $(RESULTS)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl scripts/utilization.tcl
+PLACE_INPUTS := $(RESULTS)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	scripts/utilization.tcl
 
 place-global: export PLACE_STOP = global
 place-global: pdn

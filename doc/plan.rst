@@ -976,6 +976,86 @@ macros and their halos. The utilization check fails any region over 80%.
      - 4,597
      - 40.5%
 
+Spare cells
+-----------
+
+We carry spare cells so that a fix after tape-out changes only metal. They go in right after the
+scan stitch, before timing-driven placement, in islands of twelve: one ``TIELOx1`` and the mix
+below. Each island is named by its region and number, and each cell by its type and index, for
+example ``spare_banks_4_nand2_0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Per island
+     - Note
+   * - ``INVx2``
+     - 2
+     -
+   * - ``BUFx2``
+     - 1
+     -
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     -
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     -
+   * - ``AO22x1``
+     - 1
+     - the 2:1 mux, with an island inverter on the select, because the kit has no mux
+   * - ``DFFHQNx1``
+     - 1
+     - clocked by ``core_clk``, off the scan chains
+   * - ``TIELOx1``
+     - 1
+     - drives every input of the island
+
+The islands number 1.1% of the function's cells at the first placement, divided by twelve. The
+timing-driven placement that follows adds about 14% of buffers, so the spares end near 1% of the
+placed function. The islands are shared out over the three regions in proportion to placed cell
+area, then within each region over 15 um tiles in the same way. Each island takes the free run of
+sites nearest to the centre of its tile's cells, on a row, clear of taps, halos and blockages.
+
+Every input is tied and every output is open. The gates and tie cells are dont_touch, so repair
+never sizes, moves or rewires them. The flops are not, because the tree builder has to connect
+their clock pins. They join the clock tree on purpose, so an ECO can use one without building a
+clock branch. They stay plain flops, and the scan check lists them apart from the chains.
+
+The floorplan check holds the total to 0.8% to 1.5% of the function's cells. A region's share of
+the spares may differ from its share of the logic by a quarter of that share, or by one island
+where that is more, because the buffers of timing-driven placement land mostly in the banks after
+the islands are placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Region
+     - Logic share at the check
+     - Islands
+     - Spare cells
+   * - front end
+     - 5.4%
+     - 2
+     - 24 (5.1%)
+   * - banks and channels
+     - 36.2%
+     - 13
+     - 156 (33.3%)
+   * - south band
+     - 58.4%
+     - 24
+     - 288 (61.5%)
+
+The current netlist has 42,767 cells at the first placement, which gives 39 islands and 468
+spare cells, 0.96% of the 48,691 placed function cells. The 39 flops join about 9,300 on
+core_clk, and the tree moves more from one placement to the next than they cost. At SS after
+routing the insertion delay was 338.7 ps with the spares against 333.8 ps without on the earlier
+power grid, and 342.4 ps against 367.3 ps on the current one, for a limit of 350 ps.
+
 Pins
 ----
 

@@ -1,4 +1,4 @@
-# Placement: scan swap, global placement, scan stitch, timing-driven placement and repair
+# Placement: scan swap, global placement, scan stitch, spare cells, timing-driven placement and repair
 source [file join [file dirname [info script]] settings.tcl]
 load_checkpoint 3_pdn
 
@@ -8,6 +8,9 @@ set_max_fanout $max_fanout [current_design]
 # First placement, for the stitch
 global_placement -density $place_density
 source $root/flow/scan_stitch.tcl
+
+# Spare islands come after the stitch, so no chain takes their flops.
+source $root/flow/spares.tcl
 
 # Timing-driven placement
 estimate_parasitics -placement

@@ -97,6 +97,34 @@ set walk_cache_channel 12.96
 set walker_strip 15.12
 set tap_distance 25
 
+# Floorplan regions, from the STLB macros and their halo: the front-end strip west of the banks, the
+# banks with their channels, and the south band that holds the walk cache and the walker
+proc core_regions {block} {
+  global stlb_macro macro_halo
+  set core [$block getCoreArea]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set bank_x0 [$core xMax]
+  set bank_y0 [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $stlb_macro} continue
+    set box [$inst getBBox]
+    set bank_x0 [expr {min($bank_x0, [$box xMin] - $halo)}]
+    set bank_y0 [expr {min($bank_y0, [$box yMin] - $halo)}]
+  }
+  list \
+    "front end" [list [$core xMin] [$core yMin] $bank_x0 [$core yMax]] \
+    "banks" [list $bank_x0 $bank_y0 [$core xMax] [$core yMax]] \
+    "south band" [list $bank_x0 [$core yMin] [$core xMax] $bank_y0]
+}
+
+proc region_at {regions x y} {
+  foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $name }
+  }
+  return ""
+}
+
 # pins
 set pin_layer_vertical_edges M4
 set pin_layer_horizontal_edges M5
@@ -114,6 +142,23 @@ set m2_end_cap 0.007
 # placement
 set place_density 0.62
 set region_density_limit [setting_from_env REGION_DENSITY_LIMIT 0.80]
+
+# spare cells
+# AO22x1 stands in for a 2:1 mux, which the kit lacks. Timing-driven placement adds about 14% of
+# buffers after the islands go in, so 1.1% of the cells at that point ends near 1% of the placed
+# function.
+set spare_share 0.011
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_island {
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_L
+}
+set spare_tile 15.0
+set spare_count_range {0.008 0.015}
+# Those buffers land mostly in the banks (33.1% to 36.2% of the logic), so a region's spare share
+# may miss its logic share by a quarter of that share, or by one island where that is more.
+set spare_share_tolerance 0.25
 
 # scan
 set scan_chains 8

@@ -58,3 +58,10 @@ the runs above.
    * - RTL assertions on MSHR numbers (parked entry, replay pick, PTE response)
      - an RTL copy with each bound lowered from ``NUM_MSHR`` to 1, ``+test=miss_merge``
      - all three fired, the simulator exited 1
+   * - spare cells (``make check-floorplan``, ``make scan-sim``)
+     - copies of the global placement with the bank islands deleted, the front-end islands moved
+       40 um east, one NAND2 renamed, dont_touch moved from a gate to a flop, a NOR2 input left open
+       with its output on another spare's input and a flop clock on ``pclk``, and a spare flop made
+       a scan flop inside chain 2; a netlist copy with the same chain
+     - spares 0.64% and banks 0.0%; front end 0.0%; ``eco_nand2`` acts as a spare; 428 of 429 under
+       dont_touch; 4 wrong pins; ``chained 1`` and ``chain 2: takes the spare flop``, exit 1

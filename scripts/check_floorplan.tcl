@@ -138,6 +138,135 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {![llength $misplaced]}] "pins on their edges and layers, misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
 
+# Spare cells: count, share by region, names, dont_touch, tied inputs and open outputs
+set regions [core_regions $block]
+set function_cells 0
+set spares {}
+set logic_area [dict create]
+set spare_count [dict create]
+foreach {name box} $regions {
+  dict set logic_area $name 0.0
+  dict set spare_count $name 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  set box [$inst getBBox]
+  set region [region_at $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    if {$region ne ""} { dict incr spare_count $region }
+    continue
+  }
+  incr function_cells
+  if {$region ne ""} {
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    dict set logic_area $region [expr {[dict get $logic_area $region] + $area}]
+  }
+}
+set spare_total [llength $spares]
+set spare_ratio [expr {double($spare_total) / max($function_cells, 1)}]
+lassign $spare_count_range low high
+verdict [expr {$spare_ratio >= $low && $spare_ratio <= $high}] [format \
+  "spare cells: %d, %.2f%% of %d function cells (%.1f%% to %.1f%%)" $spare_total [expr {100 * $spare_ratio}] \
+  $function_cells [expr {100 * $low}] [expr {100 * $high}]]
+
+set total_logic [tcl::mathop::+ 0.0 {*}[dict values $logic_area]]
+set island_share [expr {([llength $spare_island] + 1.0) / max($spare_total, 1)}]
+set shares {}
+set off_share 0
+foreach {name box} $regions {
+  set spare_share [expr {double([dict get $spare_count $name]) / max($spare_total, 1)}]
+  set logic_share [expr {[dict get $logic_area $name] / max($total_logic, 1e-9)}]
+  set allowed [expr {max($spare_share_tolerance * $logic_share, $island_share)}]
+  if {abs($spare_share - $logic_share) > $allowed + 1e-9} { incr off_share }
+  lappend shares [format "%s %.1f%% (logic %.1f%% +- %.1f)" $name [expr {100 * $spare_share}] \
+    [expr {100 * $logic_share}] [expr {100 * $allowed}]]
+}
+verdict [expr {$spare_total > 0 && !$off_share}] "spare share by region against the logic share: [join $shares {, }]"
+
+# A cell acts as a spare when its outputs are open and its inputs come from tie cells only. A tie
+# cell acts as one when it feeds only such cells.
+proc tie_cell {inst} { expr {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} }
+proc loads {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  lmap term [$net getITerms] { expr {$term ne $iterm && [$term isInputSignal] ? $term : [continue]} }
+}
+proc open_output {iterm} {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" || ([llength [loads $iterm]] == 0 && [llength [$net getBTerms]] == 0)}
+}
+proc tied_input {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [tie_cell [$term getInst]]} { return 1 }
+  }
+  return 0
+}
+proc acts_as_spare {inst} {
+  set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+  if {[tie_cell $inst]} {
+    foreach iterm $outputs {
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 0 }
+      foreach load [loads $iterm] {
+        if {![acts_as_spare [$load getInst]]} { return 0 }
+      }
+    }
+    return 1
+  }
+  foreach iterm $outputs {
+    if {![open_output $iterm]} { return 0 }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && ![tied_input $iterm]} { return 0 }
+  }
+  return 1
+}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match spare_* [$inst getName]]} continue
+  if {[acts_as_spare $inst]} { lappend unnamed [$inst getName] }
+}
+verdict [expr {![llength $unnamed]}] \
+  "cells that act as spares without a spare_ name: [llength $unnamed] [lrange $unnamed 0 4]"
+
+set spare_flops [lmap inst $spares { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
+set spare_gates [lmap inst $spares { expr {[[$inst getMaster] isSequential] ? [continue] : $inst} }]
+set loose [lmap inst $spare_gates { expr {[$inst isDoNotTouch] ? [continue] : [$inst getName]} }]
+set held_flops [lmap inst $spare_flops { expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]} }]
+verdict [expr {![llength $loose] && ![llength $held_flops]}] [format \
+  "spare gates and ties under dont_touch: %d of %d, spare flops under dont_touch: %d %s" \
+  [expr {[llength $spare_gates] - [llength $loose]}] [llength $spare_gates] [llength $held_flops] \
+  [lrange [concat $loose $held_flops] 0 4]]
+
+set miswired {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[tie_cell $inst]} {
+        set foreign [lmap load [loads $iterm] {
+          expr {[string match spare_* [[$load getInst] getName]] ? [continue] : $load}
+        }]
+        set ok [expr {![llength $foreign]}]
+      } else {
+        set ok [open_output $iterm]
+      }
+    } elseif {![$iterm isInputSignal]} {
+      continue
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set ok [expr {[clock_port $iterm] eq "core_clk"}]
+    } else {
+      set ok [tied_input $iterm]
+    }
+    if {!$ok} { lappend miswired "[$inst getName]/$pin" }
+  }
+}
+verdict [expr {$spare_total > 0 && ![llength $miswired]}] \
+  "spare inputs tied, outputs open, flop clocks on core_clk: wrong pins [llength $miswired] [lrange $miswired 0 4]"
+
 # Scan chains, traced from scan_in to scan_out
 # Repair may have put buffers on the chain nets and the scan ports, so the trace passes through
 # cells with one input and one output.
@@ -185,6 +314,7 @@ proc reaches_port {net port} {
 }
 set lengths {}
 set chained 0
+set chain_members {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set count 0
@@ -195,6 +325,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$next eq ""} break
     incr count
     set last $next
+    lappend chain_members $next
     dict set clocks [clock_port [$next findITerm CLK]] 1
     set net [[$next findITerm QN] getNet]
   }
@@ -207,12 +338,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$chain < $scan_core_chains} { lappend lengths $count }
   incr chained $count
 }
-set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+set scan_flops [llength [lmap inst [$block getInsts] {
+  expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? 1 : [continue]}
+}]]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$longest > 0 && ($longest - $shortest) <= $scan_balance * $longest}] \
   "core_clk chains balanced: $shortest to $longest flops"
-verdict [expr {$chained == $scan_flops}] "every scan flop on a chain: $chained of $scan_flops"
+
+# Spare flops stay plain flops and off every chain, so an ECO can take one without touching scan.
+set spare_chained [lmap inst $chain_members {
+  expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set spare_scan [lmap inst $spare_flops { expr {[$inst findITerm SI] ne "NULL" ? [$inst getName] : [continue]} }]
+verdict [expr {[llength $spare_flops] > 0 && ![llength $spare_chained] && ![llength $spare_scan]}] \
+  "spare flops outside the chains: [expr {[llength $spare_flops] - [llength $spare_chained]}], chained\
+  [llength $spare_chained], with a scan input [llength $spare_scan] [lrange [concat $spare_chained $spare_scan] 0 4]"
+set chained [expr {$chained - [llength $spare_chained]}]
+verdict [expr {$chained == $scan_flops}] "every scan flop on a chain: $chained of $scan_flops, spare flops left out"
 
 # Routing layers and the grid
 regexp {^(M\d+)-(M\d+)$} $signal_layers -> low_signal high_signal

@@ -10,6 +10,7 @@ import re
 import sys
 
 CORE_CHAINS = 7
+SPARE_PREFIX = "spare_"
 BALANCE = 0.05
 CHAIN_CLOCKS = {index: "core_clk" for index in range(CORE_CHAINS)}
 CHAIN_CLOCKS[CORE_CHAINS] = "pclk"
@@ -400,10 +401,15 @@ def main():
         errors.append(f"{len(scan_in)} scan inputs and {len(scan_out)} scan outputs, expected {CORE_CHAINS + 1} each")
 
     # Flops and their clocks
+    # Spare flops (spare_*) are plain flops kept for ECOs. They are listed apart and must stay off the chains.
     flops = {}
+    spares = set()
     for name, (cell, pins) in netlist.instances.items():
         library = cells[cell]
         if not library.sequential or library.gate:
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spares.add(name)
             continue
         scan = {"SI", "SE"} <= set(library.directions)
         clock_pin = next(iter(library.clock_pins & set(pins)), None)
@@ -425,6 +431,7 @@ def main():
     # Chains, traced back from each scan output
     chains = []
     owner = {}
+    chained_spares = set()
     for index, output in enumerate(scan_out):
         members = []
         stage_inversions = []
@@ -437,6 +444,10 @@ def main():
                 wanted = scan_in[index] if index < len(scan_in) else None
                 if source != wanted:
                     broken = f"starts at port {source}, not at {wanted}"
+                break
+            if kind == "cell" and source in spares:
+                broken = f"takes the spare flop {source}"
+                chained_spares.add(source)
                 break
             if kind != "cell" or source not in flops or pin not in ("QN", "Q"):
                 broken = f"broken at {kind} {source}" + (f" pin {pin}" if pin else "")
@@ -526,6 +537,7 @@ def main():
         "ports": ports,
         "cells": sorted(used_cells),
         "synchronizer_first_stages": first_stages,
+        "spare_flops": sorted(spares),
         "chains": chains,
         "errors": errors,
     }
@@ -539,6 +551,7 @@ def main():
         last = chain["flops"][-1] if chain["flops"] else "-"
         print(f"{chain['index']:>5} {str(chain['clock']):>8} {chain['length']:>6} {chain['inversions']:>10}  {last}")
     print(f"{len(flops)} flops, {len(owner)} in chains, {len(first_stages)} synchronizer first stages")
+    print(f"spare flops outside the chains: {len(spares) - len(chained_spares)}")
     for error in errors[:40]:
         print(f"error: {error}")
     if len(errors) > 40:
