@@ -17,13 +17,7 @@ set report $reports/7_eco.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: setup and hold met, nothing to repair"
-  write_checkpoint 7_eco
-  exit
-}
+report_check_types -max_slew >> $report
 
 # Placement as routed, to find what the repair touches
 set before [dict create]
@@ -32,10 +26,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
+# Sign-off's extraction read slews up to 8% above ours on long hold-buffer nets, so slews
+# are repaired to a margin under the Liberty limit first.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Timing repair only where a check fails, since hold repair with its margin pads hundreds of
+# endpoints that already pass and would reroute a thousand nets.
+if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin $setup_margin }
+if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 
 # Wires of every net at a new, resized or moved cell are rerouted
@@ -54,6 +54,14 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets rerouted"
+if {[dict size $touched] == 0} {
+  global_route -end_incremental
+  filler_placement $fill_masters
+  global_connect
+  puts "eco: nothing to repair"
+  write_checkpoint 7_eco
+  exit
+}
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $route_iterations
 filler_placement $fill_masters
@@ -66,5 +74,6 @@ close $file
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
+report_check_types -max_slew >> $report
 
 write_checkpoint 7_eco

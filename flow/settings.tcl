@@ -226,6 +226,7 @@ proc captures_other_clock {inst clock} {
 
 set setup_margin 0
 set hold_margin 5
+set eco_slew_margin 10
 set max_fanout 24
 
 # clock tree
