@@ -117,7 +117,7 @@ ci-flow: place-global check-floorplan
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESULTS)/4_1_global.v
 	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
 
-signoff: final checks views
+signoff: final checks views views-check views-report
 	signoff run signoff/stlb.toml
 
 # Committed pictures: the README's layout and the placement view of the run records

@@ -2,11 +2,9 @@
 # Usage: tclsh scripts/sdc_compare.tcl READBACK_DIR HANDOFF_SDC_DIR
 lassign $argv folder handoff_dir
 set limit 1.0
-# The source SDC counts port delays from the register nearest the mean clock arrival of the one
-# corner loaded, which is another register at SS than at FF, while the hand-off SDC names one for
-# both. Arrivals and shared clock paths then differ by up to 2.7 ps at single ports (pclk at FF),
-# so ports get 3 ps. Worst slacks must still agree within 1 ps.
-set port_limit 3.0
+# Port slacks are read without clock reconvergence credit, so they differ only by the reference
+# register's arrival, which the hand-off register matches within a fraction of a ps at both corners.
+set port_limit 1.0
 set failures {}
 
 proc read_figures {file} {

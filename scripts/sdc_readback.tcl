@@ -30,6 +30,12 @@ set sta_gated_clock_checks_enabled 1
 set out [open $out_file w]
 puts $out "worst\tsetup\t[worst_slack -max]"
 puts $out "worst\thold\t[worst_slack -min]"
+
+# Port slacks without clock reconvergence credit. The credit depends on where the reference
+# register sits in the tree, and the source SDC takes another register at SS than at FF, so no
+# single hand-off register can match it at both. Without the credit a port slack depends only on
+# the delays and the reference's arrival, which the hand-off SDC must reproduce.
+set sta_crpr_enabled 0
 foreach {kind ports} [list input [all_inputs] output [all_outputs]] {
   foreach port $ports {
     puts $out "$kind\t[get_full_name $port]\t[get_property $port slack_max]\t[get_property $port slack_min]"
