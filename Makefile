@@ -117,7 +117,7 @@ ci-flow: place-global check-floorplan
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESULTS)/4_1_global.v
 	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
 
-signoff: final checks views views-check views-report
+signoff: final checks views views-check views-compare views-report
 	signoff run signoff/stlb.toml
 
 # Committed pictures: the README's layout and the placement view of the run records
@@ -135,7 +135,7 @@ ci:
 # model never takes the slow corner's delays), netlist, SPEF and one stand-alone SDC a mode
 VIEWS := $(RESULTS)/views
 VIEW_MODES := func shift
-.PHONY: views views-check views-report
+.PHONY: views views-check views-compare views-report
 views: final
 	@mkdir -p $(VIEWS)
 	@for mode in $(VIEW_MODES); do \
@@ -164,6 +164,27 @@ views-check:
 	done; done
 	@tclsh scripts/sdc_compare.tcl $(READBACK) $(HANDOFF_SDC) > $(READBACK)/views_check.txt; status=$$?; \
 	  cat $(READBACK)/views_check.txt; exit $$status
+
+# One model against the block: a lookup input and output, timed on the Liberty model and on the
+# block's netlist and SPEF with the same budgets, one session a corner and side, within 2 ps
+COMPARE := $(RESULTS)/model_compare
+views-compare:
+	@mkdir -p $(COMPARE)
+	@for corner in ss ff; do for side in block model; do \
+	  rm -f $(COMPARE)/$${corner}_$$side.tsv; \
+	  COMPARE_CORNER=$$corner COMPARE_SIDE=$$side COMPARE_OUT=$(COMPARE)/$${corner}_$$side.tsv \
+	    $(PNR_RUN) scripts/model_compare.tcl > $(COMPARE)/$${corner}_$$side.log 2>&1 || tail -5 $(COMPARE)/$${corner}_$$side.log; \
+	done; done
+	@status=0; printf '%-6s %-16s %-6s %10s %10s %8s\n' corner port check block model diff; \
+	for corner in ss ff; do \
+	  if [ ! -s $(COMPARE)/$${corner}_block.tsv ] || [ ! -s $(COMPARE)/$${corner}_model.tsv ]; then \
+	    echo "views-compare: $$corner has no figures"; status=1; continue; fi; \
+	  paste $(COMPARE)/$${corner}_block.tsv $(COMPARE)/$${corner}_model.tsv | awk -v corner=$$corner ' \
+	    { diff = $$6 - $$3; bad = ($$1 != $$4 || $$3 !~ /^-?[0-9.]+$$/ || $$6 !~ /^-?[0-9.]+$$/ || diff > 2 || diff < -2); \
+	      printf "%-6s %-16s %-6s %10.2f %10.2f %8.2f%s\n", corner, $$1, $$2, $$3, $$6, diff, bad ? "  FAIL" : ""; \
+	      if (bad) failed = 1 } END { exit failed }' || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views-compare: PASS, model within 2 ps of the block"; else echo "views-compare: FAIL"; fi; exit $$status
 
 # Figures of the built views, for the run record and the integration notes
 views-report:

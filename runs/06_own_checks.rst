@@ -49,8 +49,14 @@ the runs above.
      - an RTL copy without the bypass, in a unit harness
      - the assertion fired
    * - hand-off SDC read-back (``make views-check``)
-     - a copy of the hand-off func SDC with the ``scan_en`` input delay raised from 555 to 565 ps
-     - func FF setup -10.045 ps against the source, ``scan_en setup: port slack differs by -10.045 ps``, exit 1
+     - a copy of the hand-off func SDC with the ``scan_en`` input delay raised from 555 to 565 ps;
+       after ports were compared without reconvergence credit, copies of both hand-off SDCs that
+       count core_clk delays from the FF source's reference register instead
+     - func FF setup -10.045 ps against the source, ``scan_en setup: port slack differs by -10.045 ps``,
+       exit 1; SS port slacks off by up to 4.789 ps (``axi_arready hold``), exit 1
+   * - timing model against the block (``make views-compare``)
+     - the FF session given a copy of the SS model
+     - FF differences of -3.0 to -193.6 ps, four FAIL lines, exit 1
    * - x sources of the equivalence reference (``make equivalence``)
      - an RTL copy with the parked-load wakeup read back to ``mshr_done[mshr_q[k]]``
      - stopped before the proof with exit 1, naming the read past the end at
