@@ -554,8 +554,8 @@ offset.
 Measured clock tree
 -------------------
 
-Our own clock script measures the routed tree of the layout run at commit 09d4b89 (9,284 flops
-and 20 SRAM clock pins on core_clk).
+Our own clock script measures the routed tree of the closure layout, built at commit 584a715
+(9,324 flops, 40 of them spares, and 20 SRAM clock pins on core_clk).
 
 .. list-table::
    :header-rows: 1
@@ -566,24 +566,25 @@ and 20 SRAM clock pins on core_clk).
      - Skew over the flops (ps)
      - Result
    * - SS
-     - 333.8
-     - 61.9
+     - 344.6
+     - 78.7
      - pass
    * - TT
-     - 243.1
-     - 47.4
+     - 256.0
+     - 61.7
      - pass
    * - FF
-     - 193.6
-     - 40.1
+     - 206.7
+     - 52.7
      - pass
 
-Both limits hold at every corner, but at SS both figures are above the aim (300 and 60 ps), so
-less room is left for repair buffers than planned. At SS the SRAM clock pins see the edge 27.1 to
-64.6 ps ahead of the registers that feed them in the STLB banks, and 26.7 to 121.4 ps ahead in the
-walk cache, against the designed 50 ps. The largest offset is that of the level 2 way 0 pointer
-macro. Sign-off's own clock figures count registers only: clock latency 282 ps, clock skew 58 ps,
-port skew 33 ps and clock slew 41 ps.
+Both limits hold at every corner, but at SS both figures are above the aim (300 and 60 ps), and
+only 5.4 ps and 1.3 ps below the limits. The tree moves by up to 25 ps between placements of the
+same netlist, so a later change to the netlist can break the limit without any fault of its own.
+At SS the SRAM clock pins see the edge 9.3 to 38.9 ps ahead of the registers that feed them in the
+STLB banks, and 20.6 to 76.0 ps ahead in the walk cache, against the designed 50 ps. The largest
+offset is that of the level 4 way 0 pointer macro. Sign-off's own clock figures count registers only: clock latency 287 ps, clock skew 74 ps,
+port skew 38 ps and clock slew 48 ps.
 
 Clock gating and scan
 ---------------------
@@ -719,8 +720,9 @@ eight macros. We fix them in the RTL until placed timing at SS is within 5% of t
 Timing at sign-off
 ------------------
 
-Sign-off pass 3 timed the routed layout of commit 09d4b89 with extracted parasitics, in both modes
-at SS, TT and FF. Every timing check passed, and the worst slacks are these.
+The whole sign-off of the closure layout (commit 584a715, attempt 2 of *Closure on the product
+grid*) timed it with extracted parasitics, in both modes at SS, TT and FF. Every timing check
+passed, and the worst slacks are these.
 
 .. list-table::
    :header-rows: 1
@@ -734,23 +736,23 @@ at SS, TT and FF. Every timing check passed, and the worst slacks are these.
    * - setup
      - func
      - SS
-     - +40.3
-     - ``scan_en`` to ``ce_in`` of an STLB macro
+     - +35.9
+     - ``flush_lqid`` register to the parked-load head VPN
    * - hold
      - func
      - FF
-     - +5.3
-     - ``rsp_valid`` to the scan input of a response register
+     - +6.3
+     - a parked-load entry to the scan input of the next
    * - setup
      - shift
      - SS
-     - +942
+     - +912
      - response data into ``prdata``
 
-The worst functional path is not the read stage but the scan enable, which forces the SRAM
-enables off in shift. Paths through the macros are estimates, because the SRAM timing views are
-typical only. The pass left out the function group (testbench, coverage, mutants and gate
-simulation), so the layout is not signed off yet.
+The worst functional path is the flush compare against the parked loads, not the read stage.
+The scan enable to the SRAM enables, which was worst on earlier layouts, has +179 ps at TT and
+more at SS. Paths through the macros are estimates, because the SRAM timing views are typical
+only.
 
 Sizing
 ======
@@ -797,7 +799,9 @@ derived in `Outline`_. The layout settings hold the frozen core size
 (``frozen_core``), so the floorplan no longer sizes the outline from the netlist. After freeze,
 an RTL change needs a reason from a report, a review or a failing test.
 
-The cell counts of the frozen RTL come from the layout run at commit 09d4b89.
+The cell counts of the frozen RTL come from the closure layout (commit 584a715). The RTL guards on
+the x sources of the equivalence reference (see `X sources`_) added 581 cells after freeze, and
+the spare cells are counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -807,20 +811,20 @@ The cell counts of the frozen RTL come from the layout run at commit 09d4b89.
      - Cells
      - SLVT share
    * - synthesis, with the 20 macros (9,344 registers)
-     - 42,775
+     - 43,356
      - 0.8%
-   * - placed
-     - 49,831
+   * - placed, without the 480 spare cells
+     - 50,870
      - 0.1%
-   * - final, after the clock tree and hold repair
-     - 55,869
-     - 0.1%
+   * - final, after the clock tree and hold repair, without the spare cells
+     - 56,746
+     - 0.0%
 
 Floorplan
 =========
 
-The figures of this section and the next are measured on the layout run at commit 09d4b89 and
-its sign-off (sign-off pass 3 of *Runs*), unless they are marked as planned. The planned figures
+The figures of this section and the next are measured on the closure layout (commit 584a715) and
+its whole sign-off (attempt 2 of *Closure on the product grid*), unless they are marked as planned. The planned figures
 are kept beside them where the plan and the layout differ.
 
 Outline
@@ -870,8 +874,8 @@ which at this size it is not.
      - 152.496 x 300.240 um
 
 For example, 43,740 um2 gives ``W`` = 147.9 um and ``H`` = 295.8 um, which round up to the
-outline above. This outline is frozen (see `RTL freeze`_). After placement the cells, taps and
-macros fill 53.7% of the core, with 7,998 um2 of standard cells.
+outline above. This outline is frozen (see `RTL freeze`_). After placement the cells, spares, taps
+and macros fill 53.9% of the core, with 8,025.5 um2 of standard cells and 49.6 um2 of spares.
 
 Regions
 -------
@@ -963,18 +967,18 @@ macros and their halos. The utilization check fails any region over 80%.
    * - front end
      - 8 x 296
      - 14,000
-     - 506
-     - 21.6%
+     - 505
+     - 21.7%
    * - banks and channels
      - 140 x 173
      - 8,000
-     - 2,896
-     - 28.8%
+     - 2,703
+     - 27.1%
    * - south band
      - 140 x 123
      - 28,000
-     - 4,597
-     - 40.5%
+     - 4,818
+     - 42.7%
 
 Spare cells
 -----------
@@ -1038,23 +1042,24 @@ the islands are placed.
      - Islands
      - Spare cells
    * - front end
-     - 5.4%
+     - 5.5%
      - 2
-     - 24 (5.1%)
+     - 24 (5.0%)
    * - banks and channels
-     - 36.2%
-     - 13
-     - 156 (33.3%)
+     - 33.3%
+     - 11
+     - 132 (27.5%)
    * - south band
-     - 58.4%
-     - 24
-     - 288 (61.5%)
+     - 61.2%
+     - 27
+     - 324 (67.5%)
 
-The current netlist has 42,767 cells at the first placement, which gives 39 islands and 468
-spare cells, 0.96% of the 48,691 placed function cells. The 39 flops join about 9,300 on
-core_clk, and the tree moves more from one placement to the next than they cost. At SS after
+The closure netlist has 43,348 function cells at the first placement, which gives 40 islands and
+480 spare cells, 0.97% of the 49,656 function cells at the check. The 40 flops join about 9,300
+on core_clk, and the tree moves more from one placement to the next than they cost. At SS after
 routing the insertion delay was 338.7 ps with the spares against 333.8 ps without on the earlier
-power grid, and 342.4 ps against 367.3 ps on the current one, for a limit of 350 ps.
+power grid, and 367.3 ps without them on the current one, against 344.6 ps with them in the
+closure layout, for a limit of 350 ps.
 
 Pins
 ----
@@ -1096,10 +1101,10 @@ Power grid
 
 The grid is built from these layers.
 
-* M1 rails along the standard-cell rows, 0.018 um wide, doubled by M2 rails of the same width
-  on top of them, as the kit's own grid has them. V1 joins the two along their whole length.
-* Stacked vias from the M2 rails up to M7, at every M7 strap of the rail's net.
-* Vertical M7 straps, 0.16 um wide, VDD and VSS alternating every 3.6 um (7.2 um per net). The
+* M1 rails along the standard-cell rows, 0.018 um wide.
+* Stacked vias from the M1 rails up to M7, at every M7 strap of the rail's net. M2 to M5 carry
+  only the landing pads of these stacks.
+* Vertical M7 straps, 0.16 um wide, VDD and VSS alternating every 1.8 um (3.6 um per net). The
   block pins VDD and VSS are these straps.
 * Horizontal M6 straps at minimum width (0.032 um), each in the middle of a row, one of each
   net every 78 rows (21.06 um), with VDD and VSS 39 rows apart. They mesh the M7 straps and
@@ -1131,12 +1136,12 @@ arrays break the deck's 45 nm V6 spacing (V6.S.1-2-3).
      - 0.54
      -
      - as built
-   * - M2
-     - horizontal
-     - 0.018
-     - 0.54
-     - the track over each row edge
-     - no M2 rails
+   * - M2 to M5
+     - 
+     - 
+     - 
+     - landing pads of the stacks only
+     - as built
    * - M6
      - horizontal
      - 0.032
@@ -1146,31 +1151,27 @@ arrays break the deck's 45 nm V6 spacing (V6.S.1-2-3).
    * - M7
      - vertical
      - 0.16
-     - 7.2
-     - 4 of every 56, about 7%
+     - 3.6
+     - 8 of every 56, about 14%
      - 0.288 um at 14.4 um
 
-M2 rails
---------
+Landing pads
+------------
 
-The M2 rail takes the M2 track over each row edge, which no cell pin uses. We tried the grid with
-M1 rails alone (sign-off pass 2), and it failed in two ways::
-
-    FAIL  ir    fail drop/VSS: 3.1549 % (at most 3), 22.1 mV at clkbuf_0_core_clk (55.188, 149.58)
-    FAIL  drc   fail rule/V1.S.3: 99 of 'Min. corner-to-corner spacing between two V1
-                instances, both without a 5 nm M2 end-cap : 30nm'
-
-Without the M2 rail, every rail stack lands its V1 on a bare M2 pad, and the signal vias beside
-it break the V1 corner rule (99 markers in the windows that the DRC check samples). The clock root
-buffer sits 2.8 um along a thin M1 rail from its nearest VSS stack, and it dropped VSS by 3.15%,
-over the 3% limit. With the M2 rails back (sign-off pass 3), the DRC check is clean and the worst
-static drop is 1.33%.
+Each rail stack puts two V1 cuts on an M2 pad. The grid generator draws that pad from the kit's
+M2 to M1 via rule, which leaves only 2 nm of M2 past the outer cuts. The deck counts a cut edge
+with less than 5 nm of M2 beyond it as having no end cap, and two such cut corners must be 30 nm
+apart (V1.S.3), so signal vias beside a stack broke the rule (99 markers in the sampled windows
+of sign-off pass 2). After the grid is built, every rail stack's M2 pad is therefore lengthened
+to 7 nm past its outer cuts, at the cut's own height, which gives each cut the end cap. An
+earlier layout doubled every rail on M2 instead, as the kit's own grid does. That cleared the
+rule too, but the product stack gives the grid no M2.
 
 Power estimate
 --------------
 
 The plan counted the macros at full activity and estimated the logic as ``alpha C V^2 f``, with
-internal power taken equal to switching power. The power check of sign-off pass 3 ran the
+internal power taken equal to switching power. The power check of the closure sign-off ran the
 workload at the typical corner on the final netlist. Its figure is an estimate, because the
 SRAM views are typical only. The macro figure is the Liberty power of the SRAM views plus the
 specification's power per macro at full activity.
@@ -1194,13 +1195,13 @@ specification's power per macro at full activity.
    * - other logic
      - 6
      - 42,000 cells, 1 fF, activity 0.15
-     - 2.0
+     - 2.1
    * - total
      - 84
      - 120 mA at 0.7 V
-     - 122.3
+     - 122.4
 
-Leakage (2.6 mW) is contained in the measured rows. The logic draws 7.2 mW, about 10 mA, which
+Leakage (2.6 mW) is contained in the measured rows. The logic draws 7.3 mW, about 10 mA, which
 is a third of the planned 29 mA.
 
 Strap width and pitch
@@ -1212,17 +1213,16 @@ lies between a strap and the cells. We keep our own drop near 1% and leave the r
 above this block, since in the chip the two drops add.
 
 The kit's technology LEF gives no sheet resistance for the metals. We take the per-length values
-of the platform's layer RC settings at minimum width. A 0.018 um wire has about 70 ohm/um on M1
-(1.27 ohm per square) and 46 ohm/um on M2 (0.83 ohm per square). M7 has about 0.40 ohm per
-square. The M1 and M2 rails in parallel give ``r`` = 28 ohm/um, and the rail still dominates.
+of the platform's layer RC settings at minimum width. A 0.018 um rail has about 70 ohm/um on M1
+(1.27 ohm per square). M7 has about 0.40 ohm per square. The rail dominates.
 
 The sizing uses the planned logic current, which is about three times the measured one. The
 logic draws 29 mA over about 22,000 um2 of cell rows. With a local peak of twice the average,
 that is 2.6 uA/um2. A VDD rail feeds half of each neighbouring row (0.54 um of height), so it
 carries ``j`` = 1.4 uA per um of length. Between two via stacks a distance ``p`` apart, fed from
 both ends, the drop in the middle is ``j r p^2 / 8``. A rail has a stack at every strap of its
-net, so ``p`` is the M7 pitch of 7.2 um, and the drop is 1.4 uA/um x 28 ohm/um x 52 um2 / 8, or
-0.25 mV. With the M1 rail alone it would be 0.64 mV.
+net, so ``p`` is the M7 pitch of 3.6 um, and the drop is 1.4 uA/um x 70 ohm/um x 13 um2 / 8, or
+0.16 mV.
 
 .. list-table::
    :header-rows: 1
@@ -1231,23 +1231,46 @@ net, so ``p`` is the M7 pitch of 7.2 um, and the drop is 1.4 uA/um x 28 ohm/um x
    * - Path (per net)
      - Planned drop (mV)
      - Share of 0.7 V
-   * - M1 and M2 rail between stacks at 7.2 um
+   * - M1 rail between stacks at 3.6 um
+     - 0.16
+     - 0.02%
+   * - via stack M1 to M7, 5 uA through about 50 ohm
      - 0.25
      - 0.04%
-   * - via stack M2 to M7, 10 uA through about 40 ohm
-     - 0.4
-     - 0.06%
-   * - STLB macro, 7.1 mA through about 110 stacks of 22 ohm from M7 to M4
-     - 1.4
-     - 0.2%
+   * - STLB macro, 7.1 mA through about 220 stacks of 22 ohm from M7 to M4
+     - 0.7
+     - 0.1%
    * - M6 and M7 mesh across a busy region
      - 2
      - 0.3%
    * - total
-     - 4
-     - 0.6%
+     - 3
+     - 0.5%
 
-Sign-off pass 3 measured the static drop on the final layout.
+The average load is not what binds. A strong clock buffer draws its current at one point of a
+rail, and the drop from the nearest stack to that point grows with the rail resistance and the
+distance. For example, the core_clk root buffer drew about 0.2 mA. With the M1 rails alone and a
+stack of each net every 7.2 um it sat 2.8 um from one VSS stack and 4.4 um from the next, about
+120 ohm of rail, and dropped VSS by 22.1 mV (3.15%, sign-off pass 2). M2 rails on top of the M1
+rails cut the rail to 28 ohm/um and that drop to 9.29 mV (1.33%, the whole sign-off of commit
+0efb21c). Without M2 rails, we halve the distance instead: a stack of each net every 3.6 um puts
+every point of a rail within 1.8 um of a stack of its net. The straps stay 0.16 um wide, so
+they now take 8 of every 56 M7 tracks (about 14%), and the stacks take twice the pads on M2 to
+M6. `Measured drop`_ gives the result.
+
+The pitch has a second bound. Every macro must have a whole strap of each net over it, so that
+its M4 pins reach the grid. A 16.72 um macro is sure of that when the pitch plus the strap width
+is at most 16.72 um. With 3.6 + 0.16 um, every macro has at least four straps of each net.
+
+The M6 straps only tie the M7 straps together, so they are at minimum width and far apart. Each
+runs in the middle of a row, because a strap over a rail would block the rail's stacked vias,
+and the grid generator cannot join a strap and a rail along their length.
+
+Measured drop
+-------------
+
+The closure sign-off (commit 584a715, attempt 2 of *Closure on the product grid*) measured the
+static drop with every M7 strap fed along its length.
 
 .. list-table::
    :header-rows: 1
@@ -1258,35 +1281,17 @@ Sign-off pass 3 measured the static drop on the final layout.
      - Share of 0.7 V
      - Worst instance
    * - VDD
-     - 5.96
-     - 0.85%
-     - ``clkbuf_leaf_7_core_clk`` (9.504, 135.27)
+     - 6.35
+     - 0.91%
+     - ``clkbuf_leaf_4_core_clk`` (55.728, 147.69)
    * - VSS
-     - 9.29
-     - 1.33%
-     - ``clkbuf_0_core_clk`` (55.188, 149.58)
+     - 5.35
+     - 0.76%
+     - ``clkbuf_leaf_3_core_clk`` (77.598, 155.52)
 
-The measured drop is more than twice the estimate, although the logic draws a third of the
-planned current. The difference is local. A strong clock buffer draws its current at one point
-of a rail, and the drop from the nearest stack to that point grows with the rail resistance
-rather than with the average load. For example, the clock root buffer saw 22.1 mV with M1 rails
-alone and 9.29 mV with M1 and M2, close to the ratio of the two rail resistances (70 to 28
-ohm/um). The 1.33% is above our aim of 1% but well inside the limit, and leaves 1.67% for the
-grid above the block.
-
-Because the straps are fed along their length, their own resistance adds little. We therefore
-use a narrow strap at a short pitch, 0.16 um every 7.2 um per net instead of the planned 0.288
-um every 14.4 um. A 0.16 um strap blocks 4 M7 tracks of 0.064 um, half as many as the wider one,
-so halving the pitch keeps the straps at 4 of every 56 tracks (about 7% of M7) and halves the
-distance from any cell to a stack.
-
-The pitch has a second bound. Every macro must have a whole strap of each net over it, so that
-its M4 pins reach the grid. A 16.72 um macro is sure of that when the pitch plus the strap width
-is at most 16.72 um. With 7.2 + 0.16 um, every macro has at least two straps of each net.
-
-The M6 straps only tie the M7 straps together, so they are at minimum width and far apart. Each
-runs in the middle of a row, because a strap over a rail would block the rail's stacked vias,
-and the grid generator cannot join a strap and a rail along their length.
+The worst points are leaf clock buffers next to the core_clk root, as before. The drop is less
+than with the M2 rails (1.33% on VSS), because no point of a rail is now more than 1.8 um from a
+stack of its net, and it leaves 2.09% of the 3% limit to the chip's grid above the block.
 
 Verification
 ============

@@ -88,6 +88,46 @@ that sign-off judges.
      - 0
      - 8,289
      - `Whole sign-off <05_full_signoff.rst>`_
+   * - product grid trial, frozen netlist
+     - ae76fe1
+     - sign-off layout and decks groups
+     - +24.8 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0
+     - not recorded
+     - `Power grid on the product stack <07_product_grid.rst>`_
+   * - closure, attempt 1
+     - e72cf4e
+     - SIGNOFF FAIL, electrical (2 slews)
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Closure on the product grid <08_closure.rst>`_
+   * - closure, attempt 2, recorded
+     - 584a715
+     - SIGNOFF PASS
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Closure on the product grid <08_closure.rst>`_
+   * - hand-off views, read back
+     - 096ea71
+     - views of attempt 2, SDC read-back and model comparison
+     - +16.3 (read-back, func SS)
+     - 0
+     - +6.7 (read-back, FF)
+     - 0
+     - not run
+     - 8,408
+     - `Hand-off views <09_handoff_views.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
