@@ -1,0 +1,464 @@
+=================================
+Seaside-STLB integration notes
+=================================
+
+Seaside-STLB is the second-level data TLB and page-walk unit of one core. The chip takes
+it as a hard macro, 96 times, on the same product stack, which ends at M7. The block is
+152.496 x 300.240 um, runs ``core_clk`` at 900 MHz and ``pclk`` at 10 ns, and holds about 50,000
+standard cells and 20 SRAM macros. Its function and ports are described in the
+`Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
+
+Unless a row says otherwise, the figures come from the layout of release 1.0, built from
+synthesis at commit 584a715 and signed off whole in attempt 2 of `Closure on the product grid
+<../runs/08_closure.rst>`_. Figures marked "views report" were read back from the views of that
+layout with ``make views``, ``make views-check``, ``make views-compare`` and ``make
+views-report`` at commit 096ea71.
+
+Placing the block
+=================
+
+The abstract ``stlb.lef`` is a ``CLASS BLOCK`` macro of the full outline. It gives no
+``SYMMETRY``, so the block is placed as drawn (R0). Its supply pins are its own M7 straps, and a
+mirrored copy (MY) would move them to another offset within the 3.6 um strap pitch.
+
+The block routes on M2 to M7, and the stack ends at M7, so nothing of the chip can route over it.
+The abstract says so itself: each of M1 to M7 has one obstruction over the whole outline, apart
+from the pins (views report).
+
+Place the origin on the grid that the block uses for its own macros, 0.432 um in x and 2.16 um
+in y, which is a whole number of sites, rows and M4 tracks. In x the origin must also put the
+block's straps on the chip's M7 straps (see `Power`_). The two grids meet every 10.8 um.
+
+The signal pins sit on the edges facing their partners. The west edge faces the load/store unit
+and the east edge the L2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 20 46
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+     - Interfaces
+   * - west
+     - M4
+     - 468
+     - 2.2 to 160.1
+     - lookup ports 0 to 2 (360), flush and invalidation (65), context (41), ``core_clk``,
+       ``core_rst_n``
+   * - east
+     - M4
+     - 149
+     - 2.2 to 150.1
+     - AXI4 read master (149)
+   * - south
+     - M5
+     - 100
+     - 2.0 to 150.4
+     - APB and ``presetn`` (82), ``pclk``, scan (17)
+
+The pin counts come from the views report. The lookup pins take about 0.48 um each beside the
+banks, ten M4 tracks a pin.
+
+Clocks
+======
+
+Both clocks enter as plain pins and are buffered inside the block. They are asynchronous to
+each other, and every crossing is synchronized inside the block.
+
+``core_clk`` enters at the west edge at mid-height. Its tree is capped at 350 ps of insertion
+to every sink, SRAM clock pins included, at every corner, so that the chip can balance it with
+the roots of the load/store unit and the L2. The block's budgets count from the mean arrival at
+its registers, so that is the figure to balance against.
+
+``pclk`` enters at the south edge and clocks the 60 flops of the APB side, on a small tree of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk`` insertion delay, every sink
+     - 344.6
+     - 256.0
+     - 206.7
+     - own clock script (``make clock-report``), routed tree
+   * - ``core_clk`` skew over the flops
+     - 78.7
+     - 61.7
+     - 52.7
+     - as above
+   * - ``core_clk`` mean register arrival behind the pin
+     - 265.1
+     -
+     - 157.7
+     - views report, comment of each Liberty model
+   * - ``core_clk`` latency in the model, min and max
+     - 198.6, 324.6
+     -
+     - 113.8, 195.7
+     - views report, clock tree paths at 0 ps slew
+   * - ``pclk`` mean register arrival behind the pin
+     - 97.6
+     -
+     - 58.6
+     - views report
+   * - ``pclk`` latency in the model, min and max
+     - 107.4, 114.7
+     -
+     - 57.9, 61.8
+     - views report
+
+The insertion delay at SS is within 5.4 ps of the 350 ps cap, and the skew within 1.3 ps of its
+80 ps limit. The tree moved by up to 25 ps between placements of the same netlist, so balance
+against the figures of the delivered views, not against the cap.
+
+Sign-off times the clock pin behind the ``BUFx4_ASAP7_75t_R`` that the block's SDC puts there,
+which adds about 20 ps at SS to the mean arrival (285.1 ps at SS and 166.1 ps at FF in the
+hand-off SDCs). The models and the mean arrivals in this table start at the pin itself.
+
+Port budgets and the views
+==========================
+
+Every port except the clocks is registered inside the block. A budget is an external delay
+against the port's clock, counted from the mean register arrival, with a minimum of 0. In the
+shift mode both clocks run at 10 ns and every port has 5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 18 20
+
+   * - Interface
+     - Clock
+     - In (ps)
+     - Out (ps)
+     - Driver
+     - Load (fF)
+   * - lookup (``lkN_*``)
+     - core_clk
+     - 445
+     - 500
+     - ``BUFx2_ASAP7_75t_R``
+     - 4
+   * - flush, invalidation, context (``fl_*``, ``inv_*``, ``ctx_*``)
+     - core_clk
+     - 555
+     - 500
+     - ``BUFx2_ASAP7_75t_R``
+     - 4
+   * - ``core_rst_n``
+     - core_clk
+     - 555
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     - 4
+   * - AXI4 read master (``axi_*``)
+     - core_clk
+     - 610
+     - 610
+     - ``BUFx2_ASAP7_75t_R``
+     - 8
+   * - APB and ``presetn``
+     - pclk
+     - 5,000
+     - 5,000
+     - ``BUFx2_ASAP7_75t_R``
+     - 4
+   * - scan, functional mode
+     - core_clk, pclk for chain 7
+     - 555
+     - 500
+     - ``BUFx2_ASAP7_75t_R``
+     - 4
+   * - clock pins
+     -
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     - 4
+
+The SDCs of the hand-off keep these drivers and loads, as sign-off used them. The Liberty models
+are written without any driving cell, because the chip's own drivers set the slews there, so the
+models' tables are indexed by the real input slew and output load. The models carry the block's
+5% on-chip variation and the 10% derate on the SRAMs, and leave out the clock uncertainty (35 ps
+setup, 8 ps hold), which the chip sets itself. Note that the model writer left the derates out of
+the clock-to-output arcs, and ``flow/views.tcl`` scales those arcs afterwards. The clock tree is
+in the models as clock tree paths, which a timer applies only to a propagated clock. With an
+ideal clock the arcs lose the block's latency, about 190 ps of setup on inputs at SS.
+
+The models honour every budget. At SS the smallest room left against a functional input budget
+is 148 ps (flush and invalidation) and against an output budget 216 ps (``scan_out`` in the
+functional mode). At FF the smallest hold room is 9.5 ps (APB inputs) before the 8 ps hold
+uncertainty, all from the views report. The table gives each interface's worst arc and the room
+that it leaves against the budget, counted from the mean register arrival, at 0 ps slews and the
+SDC's loads, with setup and the latest clock to output at SS and hold and the earliest clock to
+output at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Input setup / room, SS (ps)
+     - Input hold / room, FF (ps)
+     - Clock to output, max / room, SS (ps)
+     - Clock to output, min / room, FF (ps)
+   * - lookup (360 pins)
+     - 97.1 / 304
+     - 125.0 / 32.7
+     - 525.2 / 351
+     - 191.4 / 33.7
+   * - flush and invalidation (65)
+     - 142.5 / 148
+     - 127.4 / 30.3
+     - 480.8 / 395
+     - 220.2 / 62.5
+   * - context (41)
+     - -12.3 / 303
+     - 128.4 / 29.3
+     - 493.2 / 383
+     - 231.7 / 74.0
+   * - ``core_rst_n``
+     - 29.6 / 261
+     - 113.8 / 43.9
+     - 
+     - 
+   * - AXI (125)
+     - -27.0 / 263
+     - 137.9 / 19.8
+     - 478.2 / 288
+     - 206.0 / 48.3
+   * - APB (52)
+     - -10.2 / 4,913
+     - 49.1 / 9.5
+     - 316.4 / 4,781
+     - 108.2 / 49.6
+   * - scan on core_clk (15)
+     - 151.4 / 139
+     - 122.6 / 35.1
+     - 659.9 / 216
+     - 216.4 / 58.7
+   * - scan on pclk (3)
+     - 110.3 / 9,237
+     - 39.1 / 19.5
+     - 337.7 / 9,260
+     - 149.8 / 91.2
+
+A negative setup arc means that data may reach the pin after the clock edge at the pin, because
+the clock reaches the registers later. One port of each direction was timed on the model and on
+the block's netlist and SPEF, with the same budgets and a propagated clock (``make
+views-compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 16 16 16
+
+   * - Corner
+     - Port
+     - Check
+     - Block (ps)
+     - Model (ps)
+     - Difference
+   * - SS
+     - ``lk0_req_vpn[0]``
+     - setup, hold
+     - 716.20, -181.27
+     - 716.20, -181.27
+     - 0.00, 0.00
+   * - SS
+     - ``lk0_rsp_valid``
+     - setup, hold
+     - 177.35, 373.54
+     - 177.17, 373.36
+     - -0.18, -0.18
+   * - FF
+     - ``lk0_req_vpn[0]``
+     - setup, hold
+     - 719.21, -122.90
+     - 719.21, -122.90
+     - 0.00, 0.00
+   * - FF
+     - ``lk0_rsp_valid``
+     - setup, hold
+     - 370.80, 208.44
+     - 370.70, 208.32
+     - -0.10, -0.12
+
+The budgets there count from the clock at the pin, so the input hold slack is negative by the
+block's clock latency. Against the hand-off SDCs, which count from the mean register arrival,
+every port passes.
+
+Resets
+======
+
+Both resets are synchronous and active low, and each is registered once at the boundary. Either
+may be asserted alone at any time, or both together in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Reset
+     - Minimum
+     - Effect at the ports
+   * - ``core_rst_n``
+     - 32 core_clk cycles
+     - Lookups, walks and invalidations in flight are dropped without a response. Ready outputs
+       are low from the first edge that samples the reset low, and ``lkN_req_ready`` rises 258
+       cycles after the reset ends, when the SRAM clear is done. An APB access in progress ends
+       with ``pslverr``, or completes if its answer had already crossed.
+   * - ``presetn``
+     - 4 pclk cycles
+     - The APB side is reset and an access in progress is abandoned. The core side keeps
+       running.
+   * - both
+     - each its own
+     - Both sides are reset, in either order.
+
+The exact cycles at each output are listed under "Resets at the ports" in the ports document.
+The block assumes that the L2 shares ``core_rst_n``, so that no AXI read is outstanding after
+the reset.
+
+Scan
+====
+
+The block has eight chains of scan flops, which invert (ASAP7's scan flop has only an inverted
+output), so a chain of odd length returns its input inverted. The clocks are never mixed on a
+chain, so no lockup latch is needed. The 40 spare flops are on no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Run
+   * - 1 and 2
+     - core_clk
+     - 1,327
+     - own scan check (``make scan-sim``)
+   * - 0 and 3 to 6
+     - core_clk
+     - 1,326
+     - as above
+   * - 7
+     - pclk
+     - 60
+     - as above
+
+``scan_en`` is held low in the functional mode, where it has a 555 ps core_clk budget. In the
+shift mode it is held high by case analysis and is not timed as a path, so the chip must settle
+it before the first shift edge and keep it until the last. Both clocks run at 10 ns in shift,
+and ``scan_in`` and ``scan_out`` have 5 ns each. While ``scan_en`` is high the SRAMs are neither
+read nor written.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M7 straps, 0.16 um wide, VDD and VSS
+alternating every 1.8 um (3.6 um per net). In block coordinates the 41 VDD straps stand at
+x = 2.98 + 3.6 k um and the 41 VSS straps at x = 4.78 + 3.6 k um (left edges, views report), and
+they run from about y = 2.15 to 298.09 um. Inside, M6 straps mesh them and M1 rails feed the rows
+through via stacks under every strap. M2 to M5 carry only the landing pads of those stacks. The
+chip's grid joins the block where its M7 straps meet these pins, so its straps must have the same
+width, pitch and offset.
+
+The limit is 3% static drop of the 0.7 V typical supply for block and chip together. The block's
+own drop takes 0.91% (VDD, 6.35 mV) and 0.76% on VSS (5.35 mV) in the sign-off of
+release 1.0, so the chip may take 2.09%. Note that sign-off fed the straps along their whole
+length. A 296 um strap at 0.40 ohm per square is about 740 ohm, so a strap fed only at its ends
+would drop far more than the budget, and the chip must reach the straps along their length.
+
+The power is an estimate, 122.4 mW at TT on the workload (the same sign-off). The SRAMs
+take 115.1 mW of it, counted at the specification's 5 mW per
+STLB macro and 2 mW per walk-cache macro at full activity on top of their Liberty power.
+
+Hand-off files
+==============
+
+``make views`` writes the views into ``build/stlb/views``, ``make views-check`` reads each SDC
+back against its source, ``make views-compare`` times the model against the block, and ``make
+views-report`` writes ``build/stlb/reports/views_report.txt``. ``make signoff`` runs all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - File
+     - Content
+     - Written by
+   * - ``stlb.lef``
+     - abstract, outline, pins and obstructions
+     - ``flow/views.tcl``, SS session
+   * - ``stlb_ss.lib``, ``stlb_ff.lib``
+     - timing models, one session a corner, with the mean register arrival in the comment
+     - ``flow/views.tcl``
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``
+     - stand-alone constraints of each mode, sourcing nothing
+     - ``flow/views_sdc.tcl``, one session a mode
+   * - ``final.v``, ``final.spef``, ``final.gds``
+     - netlist (57,226 cells with the 20 macros and 480 spare cells, 59,729 nets and port bits),
+       parasitics (58,859 nets, 66 of them on spare cells, 109.6 pF in all) and layout (116 MB)
+     - the flow's last stage
+
+The SDCs resolve each port delay to a number and keep the ``-reference_pin`` of one register
+whose clock arrival stands for the mean at SS and at FF. A single number cannot hold at both
+corners, because the mean arrival is 285.1 ps at SS and 166.1 ps at FF with the SDC's clock
+driver. Read back on the final netlist and SPEF, they give the worst slacks of the source
+constraints within 0.67 ps in both modes at SS and FF (``make views-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 20 20 16
+
+   * - Mode
+     - Corner
+     - Setup, source (ps)
+     - Setup, hand-off (ps)
+     - Hold, both (ps)
+     - Ports within
+   * - func
+     - SS
+     - 16.324
+     - 16.324
+     - 19.034
+     - 0.40 ps
+   * - func
+     - FF
+     - 248.838
+     - 248.167
+     - 6.669
+     - 0.68 ps
+   * - shift
+     - SS
+     - 913.933
+     - 913.933
+     - 19.034
+     - 0.40 ps
+   * - shift
+     - FF
+     - 1,019.464
+     - 1,019.464
+     - 6.669
+     - 0.68 ps
+
+The port slacks are compared without clock reconvergence credit. The credit depends on where the
+reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
+walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
+(``axi_arvalid`` setup), though the worst slacks do not.
+
+Estimates
+=========
+
+* The SRAM macros have typical views only, which the block times at every corner with a 10%
+  derate.
+* Power and static drop rest on the specification's macro powers.
+* The Liberty area (23,543.6 um2) is the block's cell and macro area, not its outline. Take the
+  footprint from the abstract.

@@ -1,0 +1,93 @@
+Seaside-STLB release 1.0
+========================
+
+Release 1.0 is the block as signed off on the product stack: the frozen RTL at ``NUM_MSHR`` = 12,
+the 152.496 x 300.240 um outline, the M1, M6 and M7 power grid and 480 spare cells. Its layout
+was built from synthesis with the flow of commit 584a715 and passed the whole sign-off
+(attempt 2 of *Closure on the product grid* in the runs). The release commit is tagged ``v1.0``,
+and ``make signoff`` rebuilds every file below from it.
+
+Hand-off set
+------------
+
+Each file lands in ``build/stlb/views`` except the stack set-up, which lands in
+``build/platform``. The `Seaside-STLB integration notes <integration.rst>`_ describe their use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - File
+     - Content
+     - Make target
+   * - ``final.gds``
+     - layout, cells merged, M1 to M7
+     - ``make views`` (``make final``)
+   * - ``stlb.lef``
+     - abstract: outline, pins, M7 supply straps, M1 to M7 blocked
+     - ``make views``
+   * - ``stlb_ss.lib``, ``stlb_ff.lib``
+     - timing models, one session a corner
+     - ``make views``
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``
+     - stand-alone constraints of each mode
+     - ``make views``
+   * - ``final.v``, ``final.spef``
+     - netlist with the spare cells, parasitics
+     - ``make views``
+   * - ``asap7_tech_m7.lef``, ``asap7_m7.lyt``, ``asap7_m7.map``
+     - the kit's technology trimmed at M7, for the chip's own flow
+     - any layout target
+   * - read-back reports
+     - SDC read-back, model against block, views report
+     - ``make views-check``, ``make views-compare``, ``make views-report``
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.0
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed, the rest not applicable
+   * - setup slack, worst mode and corner
+     - +35.9 ps (func, SS)
+   * - hold slack
+     - +6.3 ps (FF)
+   * - core_clk insertion and skew at SS (own clock script)
+     - 344.6 ps and 78.7 ps, limits 350 and 80 ps
+   * - static drop, worst net
+     - 0.91% (VDD, 6.35 mV), limit 3%
+   * - power at TT on the workload
+     - 122.4 mW, an estimate
+   * - DRC markers judged, router violations
+     - 0, 0
+   * - cells
+     - 43,356 synthesized, 50,870 placed, 480 spare cells apart
+   * - workload
+     - 2,000 and 1,000 lookups per 1,000 cycles, 4-cycle hit, every MSHR in use
+   * - bench quality
+     - 99.65% of lines, 99.49% of branches, 28 of 30 mutants caught
+
+Limitations and estimates
+-------------------------
+
+* The SRAM macros have typical views only. Timing through them carries a 10% derate at every
+  corner, and the power and static drop use the specification's macro powers, so those figures
+  are estimates.
+* The clock tree meets its limits at SS by 5.4 ps of insertion and 1.3 ps of skew.
+* The static drop assumes that the chip feeds every M7 strap along its length.
+* The timing models hold the clock tree as clock tree paths, which need a propagated clock.
+* DRC was run on the 100 windows of 496 that sign-off samples.
+
+Open items
+----------
+
+* Two mutants survive: the inverted clock of the walk-cache fill registers, and the reset value
+  of the request synchronizer's first stage, which the specified clocks and reset lengths cannot
+  reach.
+* Deadlock freedom of the pipeline model is checked with two load IDs only.
+* 36 of 30,323 RTL compare points of sign-off rest on random cycles.
