@@ -128,6 +128,16 @@ that sign-off judges.
      - not run
      - 8,408
      - `Hand-off views <09_handoff_views.rst>`_
+   * - release rebuild, ``make signoff``
+     - 5e04162 (``v1.0``)
+     - SIGNOFF PASS, record passed
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Release rebuild <10_release_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
