@@ -5,8 +5,9 @@ SIM_DIR ?= build/sim
 SIM_SEED ?= 1
 SIM_TEST ?= random
 SIM_PERIOD_NS ?= 1.111
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_JSON ?= design.json
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
 SIM_CELLS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify
 

@@ -36,11 +36,16 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design, sized by NUM_MSHR
-set design_channel [open $root/design.json]
+# The design file may be a patched copy's (DESIGN_JSON), with paths from the project's root
+set design_file design.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+    set design_file $::env(DESIGN_JSON)
+}
+set design_channel [open $root/$design_file]
 set design_text [read $design_channel]
 close $design_channel
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design_text -> file_list]} {
-    error "design.json has no file list"
+    error "$design_file has no file list"
 }
 set rtl_files {}
 foreach name [regexp -all -inline {"[^"]+"} $file_list] {
