@@ -24,11 +24,16 @@ verdict [expr {abs($aspect - $aspect_ratio) <= 0.3}] [format "outline %.1f x %.1
   [um [$die dx]] [um [$die dy]] $aspect]
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  # Fillers and decaps (CORE SPACER) of a filled database close every gap, so they are left out of
+  # the utilization that the floorplan was sized for.
+  if {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
@@ -36,9 +41,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+set fill_text [expr {$fill_area > 0 ? [format ", fillers and decaps %.0f um2 left out" $fill_area] : ""}]
 verdict [expr {$utilization >= $core_utilization - 0.02 && $utilization <= $core_utilization + 0.10}] \
-  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), start target %.0f%%" \
-  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}]]
+  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), start target %.0f%%%s" \
+  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}] $fill_text]
 
 # Macros: count, legal place, grid, orientation facing a partner, bands
 set banks [lmap inst $macros { expr {[[$inst getMaster] getName] eq $stlb_macro ? $inst : [continue]} }]
@@ -144,6 +150,7 @@ set function_cells 0
 set spares {}
 set logic_area [dict create]
 set spare_count [dict create]
+set spare_region [dict create]
 foreach {name box} $regions {
   dict set logic_area $name 0.0
   dict set spare_count $name 0
@@ -155,6 +162,7 @@ foreach inst [$block getInsts] {
   set region [region_at $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst
+    dict set spare_region $inst $region
     if {$region ne ""} { dict incr spare_count $region }
     continue
   }
@@ -232,17 +240,49 @@ foreach inst [$block getInsts] {
 verdict [expr {![llength $unnamed]}] \
   "cells that act as spares without a spare_ name: [llength $unnamed] [lrange $unnamed 0 4]"
 
+# Spares taken by an ECO
+# A gate or flop is used once a data input leaves its island's tie net or an output is connected.
+# A tie cell is used once its output leaves the tie net or feeds a cell outside its island.
+proc island_of {inst} { regsub {_[a-z0-9]+_[0-9]+$} [$inst getName] "" }
+proc used_spare {inst} {
+  set tie_net [island_of $inst]_tie
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {![tie_cell $inst]} {
+        if {$net ne "NULL"} { return 1 }
+        continue
+      }
+      if {$net eq "NULL" || [$net getName] ne $tie_net || [llength [$net getBTerms]]} { return 1 }
+      foreach load [loads $iterm] {
+        if {[island_of [$load getInst]] ne [island_of $inst]} { return 1 }
+      }
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      if {$net eq "NULL" || [$net getName] ne $tie_net} { return 1 }
+    }
+  }
+  return 0
+}
+set used {}
+set unused {}
+foreach inst $spares {
+  if {[used_spare $inst]} { lappend used $inst } else { lappend unused $inst }
+}
+
 set spare_flops [lmap inst $spares { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
-set spare_gates [lmap inst $spares { expr {[[$inst getMaster] isSequential] ? [continue] : $inst} }]
+set spare_gates [lmap inst $unused { expr {[[$inst getMaster] isSequential] ? [continue] : $inst} }]
 set loose [lmap inst $spare_gates { expr {[$inst isDoNotTouch] ? [continue] : [$inst getName]} }]
-set held_flops [lmap inst $spare_flops { expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]} }]
+set held_flops [lmap inst $unused {
+  expr {[[$inst getMaster] isSequential] && [$inst isDoNotTouch] ? [$inst getName] : [continue]}
+}]
+set used_text [expr {[llength $used] ? ", used spares left out: [llength $used]" : ""}]
 verdict [expr {![llength $loose] && ![llength $held_flops]}] [format \
-  "spare gates and ties under dont_touch: %d of %d, spare flops under dont_touch: %d %s" \
-  [expr {[llength $spare_gates] - [llength $loose]}] [llength $spare_gates] [llength $held_flops] \
+  "spare gates and ties under dont_touch: %d of %d, spare flops under dont_touch: %d%s %s" \
+  [expr {[llength $spare_gates] - [llength $loose]}] [llength $spare_gates] [llength $held_flops] $used_text \
   [lrange [concat $loose $held_flops] 0 4]]
 
 set miswired {}
-foreach inst $spares {
+foreach inst $unused {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
@@ -266,6 +306,45 @@ foreach inst $spares {
 }
 verdict [expr {$spare_total > 0 && ![llength $miswired]}] \
   "spare inputs tied, outputs open, flop clocks on core_clk: wrong pins [llength $miswired] [lrange $miswired 0 4]"
+
+# Used spares: every input connected and off the tie nets, every output with a load
+if {[llength $used]} {
+  set half_wired {}
+  foreach inst $used {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set ok [expr {$net ne "NULL" && ([llength [loads $iterm]] || [llength [$net getBTerms]])}]
+      } elseif {[$iterm isInputSignal]} {
+        set ok [expr {$net ne "NULL" && ![tied_input $iterm]}]
+      } else {
+        continue
+      }
+      if {!$ok} { lappend half_wired "[$inst getName]/$pin" }
+    }
+  }
+  verdict [expr {![llength $half_wired]}] \
+    "used spares with no input on a tie net and every output loaded: wrong pins [llength $half_wired]\
+    [lrange $half_wired 0 4]"
+}
+
+# Spare use by island, spares left by region
+set islands [dict create]
+foreach inst $used { dict lappend islands [island_of $inst] [regsub {^.*_([a-z0-9]+_[0-9]+)$} [$inst getName] {\1}] }
+set left [dict create]
+foreach {name box} $regions { dict set left $name 0 }
+foreach inst $unused {
+  set region [dict get $spare_region $inst]
+  if {$region ne ""} { dict incr left $region }
+}
+lappend results_lines [format "spares used: %d, islands touched: %d, spares left: %d of %d (%s)" [llength $used] \
+  [dict size $islands] [llength $unused] $spare_total \
+  [join [lmap {name count} $left { string cat "$name " $count }] {, }]]
+foreach island [lsort -dictionary [dict keys $islands]] {
+  set cells [lsort [dict get $islands $island]]
+  lappend results_lines [format "  %-20s %2d used: %s" $island [llength $cells] [join $cells { }]]
+}
 
 # Scan chains, traced from scan_in to scan_out
 # Repair may have put buffers on the chain nets and the scan ports, so the trace passes through
