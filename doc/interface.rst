@@ -557,7 +557,7 @@ Fields
    * - PERR_LOG
      - 30
      - OVERFLOW
-     - another error came while VALID was set
+     - at least one reported error is not in the log
    * - PERR_LOG
      - 24
      - UNIT
@@ -603,12 +603,77 @@ A write to INJECT sets both bits to the written value, and wins over a fill that
 bit in the same cycle. STATUS[1] is high from the cycle after an invalidation is taken until the
 cycle of its ``inv_done``.
 
-PERR_LOG holds the first error until it is cleared, and any later error sets OVERFLOW. When an
-STLB and a walk-cache error come in the same cycle, the STLB error is logged and OVERFLOW is set.
-When both STLB banks report in one cycle into an empty log, bank 0 is logged and OVERFLOW is not
-set. An error
-in the cycle in which CLEAR[0] acts becomes the new first error. A walk-cache set has 7 bits, so
-SET[7] is 0 for it. Which reads report errors is stated in the *Seaside-STLB specification*.
+PERR_LOG holds the first error until it is cleared, and any later error sets OVERFLOW. Each STLB
+bank and the walk cache report at most one error a cycle, so up to three errors can arrive together.
+Only one of them is logged, bank 0 before bank 1 and the STLB before the walk cache, and OVERFLOW is
+set whenever one of them is left out. An error in the cycle in which CLEAR[0] acts is logged as the
+new first error, as if the log were empty. The table gives PERR_LOG after the cycle for each case.
+Where VALID was already set, UNIT, BANK, WAY and SET keep the earlier error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 10 10 12 12
+
+   * - Errors in the cycle
+     - Log before the cycle
+     - VALID
+     - UNIT
+     - BANK
+     - OVERFLOW
+   * - one bank alone
+     - empty, or CLEAR[0] acts
+     - 1
+     - 0
+     - that bank
+     - 0
+   * - one bank alone
+     - VALID set
+     - 1
+     - kept
+     - kept
+     - 1
+   * - both banks
+     - empty, or CLEAR[0] acts
+     - 1
+     - 0
+     - 0
+     - 1
+   * - both banks
+     - VALID set
+     - 1
+     - kept
+     - kept
+     - 1
+   * - one bank and the walk cache
+     - empty, or CLEAR[0] acts
+     - 1
+     - 0
+     - that bank
+     - 1
+   * - one bank and the walk cache
+     - VALID set
+     - 1
+     - kept
+     - kept
+     - 1
+   * - both banks and the walk cache
+     - empty, or CLEAR[0] acts
+     - 1
+     - 0
+     - 0
+     - 1
+   * - both banks and the walk cache
+     - VALID set
+     - 1
+     - kept
+     - kept
+     - 1
+
+Release 1.0 behaves otherwise in one case. When both banks reported in one cycle into an empty log,
+or in the cycle in which CLEAR[0] acted, it logged bank 0 and left OVERFLOW clear, so nothing in the
+log showed that the error of bank 1 was lost. ``EVENT 8`` counts both errors in either release. A
+walk-cache set has 7 bits, so SET[7] is 0 for it. Which reads report errors is stated in the
+*Seaside-STLB specification*.
 
 Event counters
 --------------
@@ -768,9 +833,10 @@ Where requests meet
      - That way counts as a miss at its level, so the walk reads the PTE from the L2 instead. The
        result is correct, and the error is logged (unit 1, level, way, set) and counted.
    * - parity errors in several places in one cycle
-     - At most one error per unit is logged in a cycle, bank 0 before bank 1 and, in the walk
-       cache, level 4 before 3 before 2 and way 0 before way 1. ``EVENT 8`` counts one per STLB
-       bank and one for the walk cache.
+     - One error is logged, bank 0 before bank 1 before the walk cache and, in the walk cache,
+       level 4 before 3 before 2 and way 0 before way 1. OVERFLOW is set when any other error of
+       the cycle is left out, see PERR_LOG. ``EVENT 8`` counts one per STLB bank and
+       one for the walk cache.
    * - a walk-cache lookup and a walk-cache fill
      - The lookup takes the macros, and the fill waits. A fill that is still waiting when the
        next PTE of its walk returns is dropped.

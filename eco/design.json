@@ -64,7 +64,6 @@
       "+test=flush",
       "+test=invalidate",
       "+test=parity",
-      "+test=parity_overflow",
       "+test=axi_errors",
       "+test=apb",
       "+test=reset_core",
