@@ -656,8 +656,8 @@
        "invalidate": test_invalidate();
 -      "parity": test_parity();
 +      "parity": begin
-+        test_parity();
 +        test_parity_overflow();
++        test_parity();
 +      end
 +      "parity_overflow": test_parity_overflow();
        "axi_errors": test_axi_errors();
