@@ -454,6 +454,43 @@ reference register sits in the tree, and sign-off's source SDC takes a bank regi
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
 
+Release 1.1
+===========
+
+Release 1.1 is a metal-only ECO on the 1.0 layout (see *Revision 1.1* in the specification). Two
+spare cells of one island were connected and seven nets were rerouted. No cell, pin, base layer or
+clock tree changed. ``make eco-views`` writes the 1.1 views into ``build/eco/views`` and reads
+them back as for 1.0. The views compare with those of 1.0 as follows (figures from ``make
+eco-views`` and ``make views`` at commit 12817e3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - File
+     - Changed
+     - Why
+   * - ``stlb.lef``
+     - no, byte-identical
+     - The abstract holds the outline, the pins, the supply straps and one obstruction a layer
+       over the whole outline. The ECO moved none of them, and signal wires are not drawn in it.
+   * - ``final.gds``, ``final.v``, ``final.spef``
+     - yes
+     - Two spare gates are connected, and the seven rerouted nets have new wires and parasitics
+       (59,731 nets and port bits against 59,729, the two new nets).
+   * - ``stlb_ss.lib``, ``stlb_ff.lib``
+     - in the last digit
+     - Extraction of the rerouted nets moves some arcs by at most 0.35 ps at SS and 0.19 ps at FF.
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``
+     - reference register only
+     - The mean register arrival moved by 0.001 ps, so another register of the same arrival
+       stands as ``-reference_pin``. Every number in the files is unchanged.
+
+Read back on the 1.1 netlist and SPEF, the SDCs give the worst slacks of the source constraints
+within 0.26 ps and each port slack within 0.37 ps, and the model stays within 0.18 ps of the
+block. A chip that integrated 1.0 needs the new netlist, SPEF and GDS; its floorplan, abstract and
+budgets stay valid.
+
 Estimates
 =========
 

@@ -1,7 +1,7 @@
 Release rebuild
 ===============
 
-``make signoff`` was run in a fresh clone of the release commit 5e04162 (tag ``v1.0``), with
+``make signoff`` was run in a fresh clone of the release commit 5e04162, with
 nothing built, on eight threads: synthesis, the whole flow with the ECO, the own checks, the
 hand-off views with their read-back, model comparison and report, and the whole sign-off. It took
 34 minutes and ended as follows::

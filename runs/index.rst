@@ -129,7 +129,7 @@ that sign-off judges.
      - 8,408
      - `Hand-off views <09_handoff_views.rst>`_
    * - release rebuild, ``make signoff``
-     - 5e04162 (``v1.0``)
+     - 5e04162
      - SIGNOFF PASS, record passed
      - +35.9
      - 0
@@ -138,6 +138,26 @@ that sign-off judges.
      - 0
      - 8,408
      - `Release rebuild <10_release_rebuild.rst>`_
+   * - release 1.1, metal-only ECO, attempt 1
+     - b3eb1df
+     - SIGNOFF FAIL, bench (+test=parity in Verilator)
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Metal-only ECO for release 1.1 <11_metal_eco.rst>`_
+   * - release 1.1, metal-only ECO, attempt 2, recorded
+     - f0d8783
+     - SIGNOFF PASS, frozen 0 cells changed, 7 nets
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Metal-only ECO for release 1.1 <11_metal_eco.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.

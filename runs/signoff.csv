@@ -16,3 +16,20 @@ stlb,setup_slack_ns,0.035899
 stlb,synth_cells,43356
 stlb,timed_endpoints,50342
 stlb,wire_length_um,598552
+stlb_eco,bench_collide_lookups_per_kcycle,1000
+stlb_eco,bench_hit_latency_cycles,4
+stlb_eco,bench_spread_lookups_per_kcycle,2000
+stlb_eco,bench_walks_in_flight_pct,100
+stlb_eco,cell_area_um2,8408.26
+stlb_eco,core_area_um2,43848.2
+stlb_eco,die_area_um2,45785.4
+stlb_eco,excepted_endpoints,328
+stlb_eco,exceptions,5
+stlb_eco,hold_slack_ns,0.00629
+stlb_eco,max_delays_ns,1.111
+stlb_eco,period_ns,1.111
+stlb_eco,power_mw,122.405
+stlb_eco,setup_slack_ns,0.035898
+stlb_eco,synth_cells,43580
+stlb_eco,timed_endpoints,50342
+stlb_eco,wire_length_um,598602
