@@ -118,7 +118,7 @@ ci-flow: place-global check-floorplan
 	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
 
 # Both releases: 1.0 on its database, and the 1.1 ECO on the 1.0 database, one sign-off at a time
-signoff: final checks views views-check views-compare views-report eco eco-checks eco-equivalence eco-views
+signoff: final checks views views-check views-compare views-report eco-all eco-checks eco-equivalence eco-views
 	@status=0; \
 	signoff run signoff/stlb.toml || status=1; \
 	signoff run signoff/stlb_eco.toml || status=1; \
@@ -237,10 +237,11 @@ eco-layout: final
 -include eco/checks.mk
 
 # The ECO netlist against the patched RTL, with x kept free
-.PHONY: eco eco-equivalence eco-views
-eco: eco-synth eco-layout
+# The name eco belongs to the 1.0 flow's ECO stage.
+.PHONY: eco-all eco-equivalence eco-views
+eco-all: eco-synth eco-layout
 
-eco-equivalence: eco
+eco-equivalence: eco-all
 	@$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json \
 	  EQUIV_NETLIST=$(ECO)/final.v EQCHECK_DIR=$(ECO)/eqcheck
 
