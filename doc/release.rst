@@ -1,11 +1,64 @@
-Seaside-STLB release 1.0
-========================
+=====================
+Seaside-STLB releases
+=====================
+
+Release 1.1 is the current release. It is release 1.0 with one functional change made in metal
+only, so both share the outline, pins, cells and clock tree. Its release commit is this
+one, the commit that brought this section.
+
+Release 1.1
+===========
+
+Release 1.1 sets PERR_LOG.OVERFLOW when both STLB banks report a parity error in one cycle into
+an empty log, where 1.0 left it clear (*Revision 1.1* in the specification, PERR_LOG in
+*Seaside-STLB ports and registers*). It was built as a metal-only ECO on the 1.0 final database:
+two spare cells of the island ``spare_south_band_19`` are connected and seven nets rerouted, and
+no cell is added, removed, moved or resized. The RTL and bench of 1.0 are unchanged in the
+repository, and their 1.1 versions are the patches in ``eco/``, which ``make eco-src`` applies to
+a copy in ``build/eco/src``.
+
+``make eco-views`` writes the 1.1 hand-off set into ``build/eco/views``, with the same files as
+below. The abstract LEF is byte-identical to that of 1.0. The GDS, netlist and SPEF changed with
+the ECO, the Liberty models by at most 0.35 ps, and the SDCs only in the register that stands as
+``-reference_pin`` (see *Release 1.1* in the integration notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.1
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed, the rest not applicable (attempt 2 of *Metal-only ECO for
+       release 1.1* in the runs, with the record written)
+   * - frozen against the 1.0 database
+     - base layers, placement, clock tree, pins, pin order and outline kept; 0 cells added,
+       removed, moved or resized; 7 nets rerouted (goal at most 7)
+   * - equivalence
+     - with the patched RTL synthesized again (sign-off) and, with x kept free, with the patched
+       RTL itself
+   * - setup and hold slack
+     - +35.9 ps (func, SS) and +6.3 ps (FF), as in 1.0
+   * - slowest ECO path, into the overflow flop
+     - +335.9 ps at SS (403.3 ps in 1.0), hold +52.4 ps at FF
+   * - static drop, power
+     - 0.91% (VDD), 122.4 mW at TT (estimate), as in 1.0
+   * - spare cells
+     - 2 used (NOR2 and AO22 of ``spare_south_band_19``), 478 of 480 left
+   * - bench quality
+     - 12 runs, 99.65% of lines, 99.49% of branches, 28 of 30 mutants caught
+
+Open items and limitations are those of 1.0 below, and the bench's limits on the new cases are
+listed in *Metal-only ECO for release 1.1* in the runs.
+
+Release 1.0
+===========
 
 Release 1.0 is the block as signed off on the product stack: the frozen RTL at ``NUM_MSHR`` = 12,
 the 152.496 x 300.240 um outline, the M1, M6 and M7 power grid and 480 spare cells. Its layout
 was built from synthesis with the flow of commit 584a715 and passed the whole sign-off
-(attempt 2 of *Closure on the product grid* in the runs). The release commit is tagged ``v1.0``,
-and ``make signoff`` rebuilds every file below from it.
+(attempt 2 of *Closure on the product grid* in the runs). The release commit is 5e04162, and
+``make signoff`` rebuilds every file below from it.
 
 Hand-off set
 ------------
