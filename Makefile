@@ -243,7 +243,7 @@ eco-all: eco-synth eco-layout
 
 eco-equivalence: eco-all
 	@$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json \
-	  EQUIV_NETLIST=$(ECO)/final.v EQCHECK_DIR=$(ECO)/eqcheck
+	  EQUIV_NETLIST=$(ECO)/final.v
 
 # Hand-off views of the ECO layout, read back as for 1.0
 eco-views: eco-layout
