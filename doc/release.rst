@@ -3,8 +3,8 @@ Seaside-STLB releases
 =====================
 
 Release 1.1 is the current release. It is release 1.0 with one functional change made in metal
-only, so both share the outline, pins, cells and clock tree. Its release commit is this
-one, the commit that brought this section.
+only, so both share the outline, pins, cells and clock tree. Its release commit is f5c60c4, and
+``make signoff`` rebuilds both releases from it (*Release 1.1 rebuild* in the runs).
 
 Release 1.1
 ===========

@@ -158,6 +158,26 @@ that sign-off judges.
      - 0
      - 8,408
      - `Metal-only ECO for release 1.1 <11_metal_eco.rst>`_
+   * - release 1.1 rebuild, ``make signoff``, attempt 1
+     - 2f462a2
+     - stopped before the 1.0 ECO stage (make target name clash)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - `Release 1.1 rebuild <12_release_1_1_rebuild.rst>`_
+   * - release 1.1 rebuild, ``make signoff``, attempt 2
+     - 7ac616b
+     - SIGNOFF PASS for 1.0 and for the ECO, records passed
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Release 1.1 rebuild <12_release_1_1_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
