@@ -586,6 +586,7 @@ module stlb
   logic                               count_enable;
   logic                               clear_counters;
   logic                               stlb_perr_valid;
+  logic                               stlb_perr_both;
   logic                               stlb_perr_bank;
   logic [1:0]                         stlb_perr_way;
   logic [SET_W-1:0]                   stlb_perr_set;
@@ -615,6 +616,7 @@ module stlb
 
   // parity error report, bank 0 first
   assign stlb_perr_valid = |bank_perr_valid;
+  assign stlb_perr_both = &bank_perr_valid;
   assign stlb_perr_bank = ~bank_perr_valid[0];
   assign stlb_perr_way = bank_perr_valid[0] ? bank_perr_way[0] : bank_perr_way[1];
   assign stlb_perr_set = bank_perr_valid[0] ? bank_perr_set[0] : bank_perr_set[1];
@@ -641,6 +643,7 @@ module stlb
     .wc_inject        (wc_inject),
     .wc_inject_done   (wc_inject_done),
     .stlb_perr_valid  (stlb_perr_valid),
+    .stlb_perr_both   (stlb_perr_both),
     .stlb_perr_bank   (stlb_perr_bank),
     .stlb_perr_way    (stlb_perr_way),
     .stlb_perr_set    (stlb_perr_set),

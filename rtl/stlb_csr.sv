@@ -35,6 +35,7 @@ module stlb_csr
 
   // parity errors
   input  logic                       stlb_perr_valid,
+  input  logic                       stlb_perr_both,
   input  logic                       stlb_perr_bank,
   input  logic [1:0]                 stlb_perr_way,
   input  logic [SET_W-1:0]           stlb_perr_set,
@@ -255,7 +256,9 @@ module stlb_csr
   end
 
   // PERR_LOG
-  // An error in the cycle of a log clear is kept as the new first error.
+  // An error in the cycle of a log clear is kept as the new first error. OVERFLOW means that at
+  // least one reported error is not in the log: a walk-cache error beside a logged STLB error, or
+  // bank 1 beside a logged bank 0 (release 1.1; release 1.0 left OVERFLOW clear for two banks).
   assign log_empty = ~perr_valid | clear_log;
 
   always_ff @(posedge clk) begin
@@ -268,7 +271,7 @@ module stlb_csr
       perr_set <= '0;
     end else if (log_empty && stlb_perr_valid) begin
       perr_valid <= 1'b1;
-      perr_overflow <= wc_perr_valid;
+      perr_overflow <= wc_perr_valid | stlb_perr_both;
       perr_unit <= 1'b0;
       perr_where <= {1'b0, stlb_perr_bank};
       perr_way <= stlb_perr_way;

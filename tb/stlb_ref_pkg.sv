@@ -481,4 +481,58 @@ package stlb_ref_pkg;
     endfunction
   endclass
 
+  // parity error that one unit reports in a cycle: the STLB bank or the walk-cache level, way and set
+  typedef struct packed {
+    bit valid;
+    bit [1:0] where;
+    bit [1:0] way;
+    bit [7:0] set;
+  } parity_report_t;
+
+  // PERR_LOG, stepped one core cycle at a time
+  class parity_log;
+    bit valid;
+    bit overflow;
+    bit unit;
+    bit [1:0] where;
+    bit [1:0] way;
+    bit [7:0] set;
+
+    // The errors of one cycle, and whether CLEAR[0] acts in it. An error in the cycle of the clear
+    // is logged as the new first error. Bank 0 goes before bank 1 and the STLB before the walk
+    // cache, and OVERFLOW is set whenever a reported error is not the one in the log.
+    function void step(parity_report_t bank0, parity_report_t bank1, parity_report_t walk, bit clear);
+      parity_report_t first;
+      int reported;
+      reported = int'(bank0.valid) + int'(bank1.valid) + int'(walk.valid);
+      if (valid && !clear) begin
+        overflow |= (reported != 0);
+        return;
+      end
+      first = bank0.valid ? bank0 : bank1.valid ? bank1 : walk.valid ? walk : '0;
+      valid = (reported != 0);
+      overflow = (reported > 1);
+      unit = !bank0.valid && !bank1.valid && walk.valid;
+      where = first.where;
+      way = first.way;
+      set = first.set;
+    endfunction
+
+    function bit [31:0] image();
+      return {valid, overflow, 5'b0, unit, 2'b0, where, 2'b0, way, 8'b0, set};
+    endfunction
+
+    function parity_log copy();
+      parity_log other;
+      other = new();
+      other.valid = valid;
+      other.overflow = overflow;
+      other.unit = unit;
+      other.where = where;
+      other.way = way;
+      other.set = set;
+      return other;
+    endfunction
+  endclass
+
 endpackage
