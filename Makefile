@@ -117,12 +117,9 @@ ci-flow: place-global check-floorplan
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESULTS)/4_1_global.v
 	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
 
-# Both releases: 1.0 on its database, and the 1.1 ECO on the 1.0 database, one sign-off at a time
-signoff: final checks views views-check views-compare views-report eco-all eco-checks eco-equivalence eco-views
-	@status=0; \
-	signoff run signoff/stlb.toml || status=1; \
-	signoff run signoff/stlb_eco.toml || status=1; \
-	exit $$status
+# Whole sign-off after every own check and the hand-off views
+signoff: final checks views views-check views-compare views-report
+	signoff run signoff/stlb.toml
 
 # Committed pictures: the README's layout and the placement view of the run records
 images: picture
@@ -195,64 +192,3 @@ views-compare:
 views-report:
 	@mkdir -p $(REPORTS)
 	python3 scripts/views_report.py $(RESULTS) $(REPORTS)/views_report.txt
-
-# Release 1.1: metal-only ECO on the 1.0 database
-# The 1.0 RTL and bench stay as they are. Their patched copies are built in $(ECO_SRC), and a copy
-# whose content is unchanged keeps its dates.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-.PHONY: eco-src
-eco-src:
-	@rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO_SRC)
-	@cp -r rtl tb $(ECO)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO)/src.new < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO)/src.new -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-src: patch left rejects"; exit 1; } || true
-	@rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO)/src.new
-	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
-
-# Synthesis of the patched RTL, the reference of the ECO's equivalence
-.PHONY: eco-synth
-eco-synth: eco-src
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json
-
-# The ECO stage on the 1.0 final database, then the GDS of its result
-.PHONY: eco-layout
-eco-layout: final
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@stamp=$$(cat $(RESULTS)/final.def $(RESULTS)/final.v eco/metal_eco.tcl $(FLOW_COMMON) | sha256sum | cut -c1-64); \
-	if [ -f $(ECO)/final.odb ] && [ "$$(cat $(ECO)/final.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "eco-layout: up to date"; \
-	else \
-	  rm -f $(ECO)/final.stamp; \
-	  echo "eco-layout: eco/metal_eco.tcl, log in $(ECO)/logs/eco.log"; \
-	  RESULTS_DIR=$(abspath $(ECO)) ECO_START=$(abspath $(RESULTS))/final.odb $(PNR_RUN) eco/metal_eco.tcl \
-	    > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; exit 1; }; \
-	  echo $$stamp > $(ECO)/final.stamp; \
-	fi
-	@$(MAKE) --no-print-directory gds SYNTH_DIR=$(ECO)
-
--include eco/checks.mk
-
-# The ECO netlist against the patched RTL, with x kept free
-# The name eco belongs to the 1.0 flow's ECO stage.
-.PHONY: eco-all eco-equivalence eco-views
-eco-all: eco-synth eco-layout
-
-eco-equivalence: eco-all
-	@$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json \
-	  EQUIV_NETLIST=$(ECO)/final.v
-
-# Hand-off views of the ECO layout, read back as for 1.0
-eco-views: eco-layout
-	@$(MAKE) --no-print-directory views views-check views-compare views-report SYNTH_DIR=$(ECO) VIEWS_NEEDS=
-
-
-# Close-up of the ECO for its run record
-.PHONY: eco-images
-eco-images: eco-layout
-	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/reports/eco.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -exit eco/picture.tcl > $(ECO)/logs/picture.log 2>&1 || { tail -5 $(ECO)/logs/picture.log; exit 1; }
-	convert $(ECO)/reports/eco.png -resize 500x -colors 64 runs/images/eco.png

@@ -459,8 +459,8 @@ Release 1.1
 
 Release 1.1 is a metal-only ECO on the 1.0 layout (see *Revision 1.1* in the specification). Two
 spare cells of one island were connected and seven nets were rerouted. No cell, pin, base layer or
-clock tree changed. ``make eco-views`` writes the 1.1 views into ``build/eco/views`` and reads
-them back as for 1.0. The views compare with those of 1.0 as follows (figures from ``make
+clock tree changed. At the release commit f5c60c4, ``make eco-views`` writes the 1.1 views into
+``build/eco/views`` and reads them back as for 1.0. The views compare with those of 1.0 as follows (figures from ``make
 eco-views`` and ``make views`` at commit 12817e3).
 
 .. list-table::

@@ -260,8 +260,8 @@ logged in ``PERR_LOG`` (unit, bank or level, way, set) and counted by ``EVENT 8`
 
 * STLB lookup reads report an error, at most one per bank and cycle (the lowest way with an
   error). Fill reads and scan reads never report. When both banks report in one cycle,
-  ``EVENT 8`` counts both and the log takes the error of bank 0. From release 1.1 the log then
-  also sets OVERFLOW, since the error of bank 1 is not in it (see `Revision 1.1`_).
+  ``EVENT 8`` counts both, the log takes the error of bank 0 and sets OVERFLOW, since the error of
+  bank 1 is not in it. Release 1.0 left OVERFLOW clear in that case (see `Revisions`_).
 * The walk cache checks a way only while its valid bit is set. Only its lookups report, at most
   one error per cycle, the first in level order (4, 3, 2) and then in way order. The read that a
   walk-cache fill makes to choose its way skips a way with an error but does not report it again.
@@ -1583,29 +1583,22 @@ The models leave out these parts, which the testbench covers at the ports.
 * Parity errors, the APB side, resets and the clear after reset.
 * Wrap of load IDs. Age follows the index.
 
-Revision 1.1
-============
+Revisions
+=========
 
-Release 1.1 changes one rule of the parity log. In 1.0, when both STLB banks report an error in
-the same cycle into an empty log, the log takes bank 0 and OVERFLOW stays clear, although
-``EVENT 8`` counts two errors. A RAS handler that reads only the log then misses the error of
-bank 1. From 1.1, OVERFLOW means that at least one reported error is not in the log, so that case
-sets it. Every other case is as in 1.0, and *Seaside-STLB ports and registers* (PERR_LOG) gives
-the outcome of each combination.
+Release 1.1
+-----------
 
-Release 1.0 was taped out, so 1.1 is a metal-only ECO. The RTL and bench of 1.0 stay as they are,
-and their changes are patches that make applies to a copy. The RTL patch adds the both-banks
-term to the overflow flop's next state, and the bench patch adds the directed test
-``parity_overflow`` and the log rule of the reference model. A scripted stage on the 1.0 final
-database finds the overflow flop, the two bank error flops and the core reset tree by query,
-connects a NOR2 and an AO22 spare of the nearest island, and reroutes only the seven nets whose
-pins change. No cell is added, removed, moved or resized. *PERR_LOG.OVERFLOW for two banks, built
-from spare cells* draws the gates.
+Release 1.1 changed one rule of the parity log. In 1.0, when both STLB banks reported an error
+in the same cycle into an empty log, the log took bank 0 and OVERFLOW stayed clear, although
+``EVENT 8`` counted two errors, so a RAS handler that read only the log missed the error of bank
+1. OVERFLOW now means that at least one reported error is not in the log (see `Parity`_).
 
-The ECO has its own sign-off configuration with the same limits and a frozen table against the
-1.0 database (base layers, placement, clock tree, pins, pin order and outline), with goals of no
-changed cell and at most seven rerouted nets. Equivalence compares the ECO netlist with the
-patched RTL synthesized again, and, with x kept free, with the patched RTL itself. The patched
-bench fails on the 1.0 RTL and passes on the patched RTL, and coverage and mutants are judged on
-the patched RTL. The project's own layout checks run on the ECO layout as on 1.0. The record of
-the ECO run, with its figures, is *Metal-only ECO for release 1.1* in the runs.
+Release 1.0 was taped out, so 1.1 was made as a metal-only ECO on the 1.0 database: a NOR2 and an
+AO22 of the nearest spare island were connected and seven nets were rerouted. The RTL and bench
+changes were patches applied to a copy, and the ECO had a sign-off configuration of its own with
+a frozen table against the 1.0 database. These files stand at the 1.1 release commit (f5c60c4),
+with *PERR_LOG.OVERFLOW for two banks, built from spare cells*, which draws the gates. From
+release 1.2 the change is part of the RTL and the testbench (the directed cases of
+``parity_overflow`` run inside ``+test=parity``). The record of the ECO run is *Metal-only ECO for
+release 1.1* in the runs.

@@ -4,7 +4,9 @@ Seaside-STLB releases
 
 Release 1.1 is the current release. It is release 1.0 with one functional change made in metal
 only, so both share the outline, pins, cells and clock tree. Its release commit is f5c60c4, and
-``make signoff`` rebuilds both releases from it (*Release 1.1 rebuild* in the runs).
+``make signoff`` in a clone at that commit rebuilds both releases (*Release 1.1 rebuild* in the
+runs). Release 1.0 is rebuilt the same way from its own release commit 5e04162 (*Release
+rebuild*).
 
 Release 1.1
 ===========
@@ -13,11 +15,13 @@ Release 1.1 sets PERR_LOG.OVERFLOW when both STLB banks report a parity error in
 an empty log, where 1.0 left it clear (*Revision 1.1* in the specification, PERR_LOG in
 *Seaside-STLB ports and registers*). It was built as a metal-only ECO on the 1.0 final database:
 two spare cells of the island ``spare_south_band_19`` are connected and seven nets rerouted, and
-no cell is added, removed, moved or resized. The RTL and bench of 1.0 are unchanged in the
-repository, and their 1.1 versions are the patches in ``eco/``, which ``make eco-src`` applies to
-a copy in ``build/eco/src``.
+no cell is added, removed, moved or resized. The patches, the ECO stage and its sign-off
+configuration (``eco/`` and ``signoff/stlb_eco.toml``) stand at the release commit f5c60c4, where
+``make eco-src`` applies the patches to a copy in ``build/eco/src``. Main has since rolled the
+change into ``rtl/`` and ``tb/`` and no longer builds the 1.0 database, so the ECO files left
+main with it.
 
-``make eco-views`` writes the 1.1 hand-off set into ``build/eco/views``, with the same files as
+At the release commit, ``make eco-views`` writes the 1.1 hand-off set into ``build/eco/views``, with the same files as
 below. The abstract LEF is byte-identical to that of 1.0. The GDS, netlist and SPEF changed with
 the ECO, the Liberty models by at most 0.35 ps, and the SDCs only in the register that stands as
 ``-reference_pin`` (see *Release 1.1* in the integration notes).

@@ -31,28 +31,12 @@ signoff_verdict() {
   [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Release 1.1: the ECO patches still apply, and the patched bench passes on the patched RTL. Its
-# bench runs beside the flow, which leaves cores free.
-eco_function() {
-  make eco-src && jobs=4 signoff_verdict signoff/stlb_eco.toml build/ci/eco_function --only lock,design,bench
-}
-
-wait_for_eco() {
-  wait "$eco_pid"
-  local status=$?
-  cat build/ci/eco_function.out
-  return $status
-}
-
 mkdir -p build/ci
 step function signoff_verdict signoff/stlb.toml build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
-eco_function > build/ci/eco_function.out 2>&1 &
-eco_pid=$!
 step flow make place-global
 step floorplan make check-floorplan
 step equivalence make equivalence EQUIV_NETLIST=build/stlb/4_1_global.v
 step early signoff_verdict signoff/stlb.toml build/ci/early --early build/stlb/4_1_global.def
-step eco wait_for_eco
 
 echo "CI failures: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

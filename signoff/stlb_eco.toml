@@ -1,107 +1,0 @@
-include = "signoff/stlb.limits.toml"
-design = "eco/design.json"
-patience = 3
-
-# Release 1.1: the metal-only ECO on the 1.0 final database. Its RTL and bench are the patched
-# copies in build/eco/src, and its reference netlist is the patched RTL synthesized again.
-[vars]
-build = "build/eco"
-
-[files]
-synth = "$build/1_synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
-
-# What a metal-only change keeps: the cells, their places and the fill, the clock tree, the pins
-# and the outline of the 1.0 database
-[frozen]
-start = "build/stlb/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a metal-only ECO on the taped-out 1.0 layout"
-
-# No cell added, removed, moved or resized: the change uses spare cells in place
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Seven nets change their pins: the two bank error nets, a core reset net and the old next state of
-# the overflow flop each gain a load, the island's tie net loses two, and the spares' two outputs
-# are new nets. The router may not move any other wire.
-[[goal]]
-figure = "nets_rerouted"
-max = 7
-
-[[mode]]
-name = "func"
-sdc = ["constraints/stlb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stlb_shift.sdc"]
-
-# The product stack ends at M7, so the technology view is the trimmed one.
-[platform]
-lef = [
-  "build/platform/asap7_tech_m7.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the functional flops after the floorplan and are stitched after the first global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arcache*", "axi_arprot*"]
-reason = "every PTE read is one 8-byte beat with fixed cache and protection attributes"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_rlast", "axi_rdata[9]", "axi_rdata[10]", "axi_rdata[11]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "every read is one beat, so rlast carries nothing; PTE bits 11:9 are free for software; the writable register fields are bits 1:0"
-
-[power]
-workload = "test=workload"
-
-# APB handshake between pclk and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_csr.acknowledge", "u_csr.core_ready"]
-gated_by = ["core_rst_q_n", "u_apb.presetn_q"]
-reason = "four-phase request and acknowledge, and the core side's out-of-reset flag, each through a two-flop synchronizer reset by its own domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
-to = ["u_csr.command_addr", "u_csr.command_write", "u_csr.command_wdata"]
-reason = "the APB command is held from before the request rises until the acknowledge returns, and is loaded after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.response_rdata", "u_csr.response_error"]
-to = ["u_apb.prdata", "u_apb.pslverr"]
-reason = "the response is held while the acknowledge is high, and is loaded after the synchronized acknowledge"
