@@ -35,7 +35,7 @@ the runs above.
      - exit 1, ``layers above M7 are {V7 M8 V8 M9X V9 Pad}``
    * - equivalence (``make equivalence``)
      - a netlist with one AND gate changed to OR
-     - NOT-EQUIVALENT, make failed
+     - not equivalent, make failed
    * - scan chains and shift simulation (``make scan-sim``)
      - one chain link cut; two links swapped; chain 7 ending on a synchronizer's first stage
      - ``chain 3: broken``, 657 bits failed; 322 bits failed; ``ends on the synchronizer first stage``

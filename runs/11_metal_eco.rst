@@ -94,9 +94,10 @@ extraction with both corners loaded (``build/eco/reports/eco_paths.txt``), in ps
 Equivalence
 -----------
 
-``make eco-equivalence`` proved the ECO netlist equal to the patched RTL with x kept free
-(``Verdict: EQUIVALENT``). The same job on the 1.0 final netlist did not pass (``INCONCLUSIVE``,
-exit 2, 7,428 points that differ). Sign-off's equiv check compares the ECO netlist with the
+``make eco-equivalence`` proved the ECO netlist equal to the patched RTL with x kept free (exit
+0). The same job on the 1.0 final netlist did not pass. It ended without an answer (exit 2, with
+7,428 points that differ), which counts as a failure and not as a proof of the difference. The
+tool's own lines are in ``tools/log_excerpts.rst``. Sign-off's equiv check compares the ECO netlist with the
 patched RTL synthesized again (43,580 cells, against 43,356 for 1.0), and its rtl check with the
 patched RTL.
 

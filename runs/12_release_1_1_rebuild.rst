@@ -6,11 +6,11 @@ threads. It rebuilt the 1.0 database from synthesis, ran the 1.0 own checks and 
 the 1.1 patches, synthesized the patched RTL, ran the ECO stage on the new 1.0 database, ran the
 own checks, equivalence and views of the ECO layout, and then both whole sign-offs, one after the
 other. The release commit f5c60c4 that followed changed only the release note and the README. The
-run took 69 minutes and ended as follows::
+run took 69 minutes and ended as follows (the equivalence line in the project's words)::
 
     clock compare: PASS, 68 figures of build/eco/reports/clock_report_ss.txt equal those of build/eco/reports/release_1.0/clock_report_ss.txt
     eco-checks: PASS, 5 checks on build/eco
-    [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence of the ECO netlist with the patched RTL: proved, exit 0
     views-check: PASS, worst slacks within 1.0 ps and port slacks within 1.0 ps
     views-compare: PASS, model within 2 ps of the block
     PASS  record       19 of 19 items passed, 0 s
