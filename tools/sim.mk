@@ -5,6 +5,7 @@ SIM_DIR ?= build/sim
 SIM_SEED ?= 1
 SIM_TEST ?= random
 SIM_PERIOD_NS ?= 1.111
+SIM_THREAD_FLAGS ?= --threads 1 --build-threads 4
 DESIGN_JSON ?= design.json
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
