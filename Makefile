@@ -57,10 +57,10 @@ cts: place
 	$(call stage,5_cts,flow/cts.tcl,$(RESULTS)/4_place.odb flow/cts.tcl)
 
 route: cts
-	$(call stage,6_route,flow/route.tcl,$(RESULTS)/5_cts.odb flow/route.tcl)
+	$(call stage,6_route,flow/route.tcl,$(RESULTS)/5_cts.odb flow/route.tcl flow/sram_trim.tcl)
 
 eco: route
-	$(call stage,7_eco,flow/eco.tcl,$(RESULTS)/6_route.odb flow/eco.tcl)
+	$(call stage,7_eco,flow/eco.tcl,$(RESULTS)/6_route.odb flow/eco.tcl flow/sram_trim.tcl)
 
 final: eco
 	$(call stage,final,flow/final.tcl,$(RESULTS)/7_eco.odb flow/final.tcl)
@@ -92,7 +92,7 @@ picture:
 check-layers: final
 	$(PYTHON_EXE) scripts/check_layers.py $(RESULTS)/final.gds $(PLATFORM)/asap7_m7.map
 
-clock-report: route
+clock-report: final
 	@status=0; for corner in ss tt ff; do \
 	  CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  cat $(REPORTS)/clock_report_$$corner.txt 2>/dev/null || { tail -20 $(LOGS)/clock_report_$$corner.log; status=1; }; \

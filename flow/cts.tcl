@@ -4,26 +4,77 @@ load_checkpoint 4_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# The tree builder would put the macros on a tree of their own, clocked well ahead of the flops,
-# so their clock pins are taken off now and tapped from the register tree once it stands.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $inst [$iterm getNet]]
-  $iterm disconnect
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
-# Clock gates
-# The wrapper instantiates the smallest gate. A stronger one of the same function drives its own
-# branch with one buffer level less, and the gated branches set the insertion delay.
-set gate_master [[ord::get_db] findMaster $clock_gate_master]
+proc clock_parent {net} {
+  set driver [clock_driver $net]
+  if {$driver eq ""} { return "" }
+  set input [$driver findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+  }
+  return [$input getNet]
+}
+
+proc gated {net} {
+  for {set depth 0} {$net ne "" && $net ne "NULL" && $depth < 32} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set net [clock_parent $net]
+  }
+  return 0
+}
+
+proc pin_pattern {name} { string map {[ \\[ ] \\]} $name }
+
+# SRAM clock gates
+# Each macro is clocked by the gate in its wrapper, on a net of its own. The gate's clock pin
+# comes off the tree now and is tapped once the register tree stands, because the tree builder
+# would balance the macro pin with the flops, about a gate's delay late. The gate moves beside
+# the macro's clock pin, so its output net stays short and unbuffered.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set macro_clock [$inst findITerm clk]
+  set gate [clock_driver [$macro_clock getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "the clock of [$inst getName] does not come from a clock gate"
+  }
+  if {[llength [[$macro_clock getNet] getITerms]] != 2} {
+    error "the gate of [$inst getName] drives more than the macro"
+  }
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+  lassign [$macro_clock getAvgXY] found pin_x pin_y
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set gate_x [expr {$pin_x + $side * round(($macro_halo + 0.5) * $dbu)}]
+  if {$side < 0} { set gate_x [expr {$gate_x - [[$gate getMaster] getWidth]}] }
+  $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  lappend sram_gates [list $inst $gate]
+}
+detailed_placement
+
+# Register clock gates
+# The wrapper instantiates the smallest gate. A stronger one drives its own branch with one
+# buffer level less, and the gated branches set the insertion delay.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set sram_gate_names [lmap entry $sram_gates { [lindex $entry 1] getName }]
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  if {[$inst getName] in $sram_gate_names} continue
+  $inst swapMaster $gate_master
 }
 
 # Trees
+# Repair never uses SLVT, so the clock cells are freed for the tree and the taps alone.
+set clock_masters [concat $clock_buffers $clock_root_buffer $clock_gate_master $sram_gate_trims $sram_tap_buffers]
+unset_dont_use $clock_masters
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   {*}[setting_from_env CTS_ARGS ""]
@@ -40,94 +91,121 @@ foreach clock {core_clk pclk} {
 estimate_parasitics -placement
 
 # SRAM clock taps
-# Each macro gets a buffer beside its clock pin (25 fF), fed from an ungated net of the register
-# tree above the registers that drive its address. Of the first few such nets up the tree, the one
-# whose arrival at the pin lies closest to those registers' mean arrival less the designed offset
-# is kept. A net behind a clock gate never feeds a macro.
-proc clock_driver {net} {
+# Each gate's clock pin is fed by a tap buffer from an ungated net of the register tree. The aim is
+# the designed offset at the macro pin, so the gate's clock pin sees the edge earlier still, by the
+# gate's own delay. Of the tree nets whose driver switches early enough, the few nearest the gate
+# are tried, the buffer sitting beside the net's driver so the tree sees only its input. Tree
+# nets are a level apart, so each tap is then trimmed in two steps: the tap buffer's drive, then
+# the gate's size, keeping at each step the choice that lands nearest the aim.
+proc macro_arrival {pattern} {
+  estimate_parasitics -placement
+  get_property [get_pins $pattern/clk] arrival_max_rise
+}
+
+proc driver_pin {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
 }
-proc clock_parent {net} {
-  set driver [clock_driver $net]
-  if {$driver eq ""} { return "" }
-  set input [$driver findITerm CLK]
-  if {$input eq "NULL"} {
-    set input [lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
-  }
-  return [$input getNet]
+
+# Ungated tree nets of core_clk with the arrival and place of their driver
+set tree_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || ![string match *_core_clk [$net getName]]} continue
+  if {[gated $net]} continue
+  set driver [driver_pin $net]
+  if {$driver eq ""} continue
+  set pin [get_pins [pin_pattern [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+  lassign [$driver getAvgXY] found x y
+  lappend tree_nets [list $net [get_property $pin arrival_max_rise] $x $y]
 }
-proc gated {net} {
-  for {set depth 0} {$net ne "" && $net ne "NULL" && $depth < 32} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { return 1 }
-    set net [clock_parent $net]
-  }
-  return 0
+if {![llength $tree_nets]} { error "no ungated tree nets of core_clk" }
+
+proc choose {best arrival target candidate} {
+  if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { return [list $candidate $arrival] }
+  return $best
 }
 
 set taps {}
-foreach entry $sram_clocks {
-  lassign $entry inst old_net
+foreach entry $sram_gates {
+  lassign $entry inst gate
   set name [$inst getName]
-  set pattern [string map {[ \\[ ] \\]} $name]
+  set pattern [pin_pattern $name]
   set arrivals {}
-  set leaves {}
   foreach start [get_fanin -to [get_pins $pattern/addr_in*] -startpoints_only] {
-    if {![get_property $start is_register_clock]} continue
-    lappend arrivals [get_property $start arrival_max_rise]
-    dict incr leaves [get_full_name [get_nets -of_objects $start]]
+    if {[get_property $start is_register_clock]} { lappend arrivals [get_property $start arrival_max_rise] }
   }
   if {![llength $arrivals]} { error "no registers drive the address of $name" }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_offset}]
 
-  # Ungated nets up the tree from the leaf that clocks most of those registers
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set net [$block findNet $leaf]
-  set candidates {}
-  while {$net ne "" && $net ne "NULL" && [llength $candidates] < $sram_tap_levels} {
-    if {![gated $net] && [clock_driver $net] ne ""} { lappend candidates $net }
-    set net [clock_parent $net]
-  }
-  if {![llength $candidates]} { error "no ungated tree net above the registers of $name" }
-
-  set clock_pin [$inst findITerm clk]
-  $clock_pin connect [lindex $candidates 0]
-  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-  }
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set buffer_x [expr {($pin_x + $side * round(($macro_halo + 0.5) * $dbu)) / double($dbu)}]
-  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pattern/clk] \
-    -location [list $buffer_x [expr {$pin_y / double($dbu)}]] -buffer_name sram_clock -net_name sram_clock]
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
-
-  set best ""
-  foreach candidate $candidates {
-    $input disconnect
-    $input connect $candidate
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins $pattern/clk] arrival_max_rise]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $candidate $arrival]
+  # Nearest tree nets that leave room for the tap buffer, the gate and the wire, at a few rooms,
+  # since a macro far from the early nets needs a net higher up the tree
+  set gate_clock [$gate findITerm CLK]
+  lassign [$gate_clock getAvgXY] found gate_x gate_y
+  set ranked {}
+  foreach room $sram_tap_rooms {
+    set nearest {}
+    foreach tree $tree_nets {
+      lassign $tree net arrival x y
+      if {$arrival > $target - $room} continue
+      lappend nearest [list $net [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y]
+    }
+    foreach candidate [lrange [lsort -real -index 1 $nearest] 0 [expr {$sram_tap_candidates - 1}]] {
+      if {[lsearch -exact -index 0 $ranked [lindex $candidate 0]] < 0} { lappend ranked $candidate }
     }
   }
+  if {![llength $ranked]} { error "no tree net early enough for the tap of $name" }
+
+  $gate_clock connect [lindex $ranked 0 0]
+  set gate_pattern [pin_pattern [$gate getName]]
+  set buffer [insert_buffer -buffer_cell [lindex $sram_tap_buffers 0] -load_pins [get_pins $gate_pattern/CLK] \
+    -location [list [expr {[lindex $ranked 0 2] / double($dbu)}] [expr {[lindex $ranked 0 3] / double($dbu)}]] \
+    -buffer_name sram_clock -net_name sram_clock]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set input [$buffer findITerm A]
+
+  set best ""
+  foreach candidate $ranked {
+    lassign $candidate net distance x y
+    $input disconnect
+    $input connect $net
+    $buffer setLocation $x $y
+    set best [choose $best [macro_arrival $pattern] $target $candidate]
+  }
+  lassign [lindex $best 0] net distance x y
   $input disconnect
-  $input connect [lindex $best 0]
-  lappend taps [list $name $pattern $target [[lindex $best 0] getName]]
+  $input connect $net
+  $buffer setLocation $x $y
+
+  set best_buffer ""
+  foreach master $sram_tap_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set best_buffer [choose $best_buffer [macro_arrival $pattern] $target $master]
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best_buffer 0]]
+
+  set best_gate ""
+  foreach master $sram_gate_trims {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    set best_gate [choose $best_gate [macro_arrival $pattern] $target $master]
+  }
+  $gate swapMaster [[ord::get_db] findMaster [lindex $best_gate 0]]
+  lappend taps [list $name $pattern $target [$net getName] [format %.1f [expr {$distance / double($dbu)}]] \
+    [lindex $best_buffer 0] [lindex $best_gate 0]]
 }
+detailed_placement
 estimate_parasitics -placement
 set file [open $reports/sram_clock_taps.txt w]
 foreach tap $taps {
-  lassign $tap name pattern target tap_net
+  lassign $tap name pattern target tap_net distance buffer_master gate_master
   set arrival [get_property [get_pins $pattern/clk] arrival_max_rise]
-  puts $file [format "%-60s target %6.1f arrival %6.1f offset %6.1f from %s" $name $target $arrival \
-    [expr {$arrival - $target - $sram_clock_offset}] $tap_net]
+  puts $file [format "%-52s target %6.1f arrival %6.1f error %6.1f from %-26s %6s um %-20s %s" $name $target \
+    $arrival [expr {$arrival - $target}] $tap_net $distance $buffer_master $gate_master]
 }
 close $file
+
+set_dont_use $dont_use
 
 # Constraints behind the tree
 set ::clock_tree_built 1

@@ -25,10 +25,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# SRAM clock taps trimmed once more on the extracted wires
+source $root/flow/sram_trim.tcl
+remove_fillers
+trim_sram_taps $reports/7_sram_trim.txt
+
 # Repair on the extracted wires
 # Sign-off's extraction read slews up to 8% above ours on long hold-buffer nets, so slews
 # are repaired to a margin under the Liberty limit first.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 

@@ -14,6 +14,10 @@ report_worst_slack -max > $reports/6_global_route.txt
 report_worst_slack -min >> $reports/6_global_route.txt
 report_tns >> $reports/6_global_route.txt
 
+# SRAM clock taps trimmed on the global routes, which put the long tap wires on their layers
+source $root/flow/sram_trim.tcl
+trim_sram_taps $reports/6_sram_trim.txt
+
 # Repair on global routes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -230,18 +230,40 @@ set eco_slew_margin 10
 set max_fanout 24
 
 # clock tree
-# Strong buffers, strong clock gates and clusters of up to 64 sinks keep the tree at seven levels.
-# With BUFx4 and BUFx6f allowed, ICGx1 gates and the default clusters it had nine, and 357 to
-# 364 ps of insertion at SS after routing.
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_cluster_size 64
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_gate_master ICGx5_ASAP7_75t_L
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set insertion_limit 350
-set skew_limit 80
+# The 1.0 tree spent 279 of its 345 ps at SS in seven LVT cells, and its SRAM taps loaded two trunk
+# nets that the builder had balanced without them. The tree is built from SLVT cells (about 15%
+# faster; 600 to 800 cells, near 1% of the block, against the SLVT limit of 32%), with a BUFx24
+# root, BUFx16f and BUFx12f in the tree, the register gates at ICGx8DC and clusters of 32 sinks.
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 32
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_master ICGx8DC_ASAP7_75t_SL
+# SRAM gates drive one 25 fF clock pin over a short wire. The tap buffer's drive and then the
+# gate's size trim each macro's arrival to the offset, in steps of a few ps.
+# The gates of the x1 to x5 family take 50 to 140 ps into that pin at SS with 65 to 290 ps of
+# slew; the DC family's x8 takes 33 ps with 40 ps.
+set sram_gate_master ICGx8DC_ASAP7_75t_L
+set sram_gate_trims {ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL
+  ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL}
+set sram_tap_buffers {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_SL}
+# A tap still early by more than this after the trim gets one delay cell in front of its gate
+set sram_delay_threshold 4
+set sram_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# A tap comes from a tree net whose driver switches at least a room before the macro's aim: the
+# nearest few such nets at each room are tried.
+set sram_tap_rooms {45 75 105}
+set sram_tap_candidates 4
+# Insertion delay and skew over the flops by corner, in ps: the clock plan's aim at SS, the
+# mission's caps at TT and FF
+set clock_insertion_limits {ss 300 tt 350 ff 350}
+set clock_skew_limits {ss 60 tt 80 ff 80}
+set sram_offset_tolerance 15
 set sram_clock_offset 50
-set sram_tap_levels 4
+# Designed offset plus the gate's clock-to-output at SS, the early edge at a gate's clock pin
+set sram_gate_early_estimate 106
 set small_tree_limit 10
 
 # routing
