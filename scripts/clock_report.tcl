@@ -1,7 +1,7 @@
 # core_clk insertion delay, skew and SRAM clock offsets at one corner (CLOCK_CORNER: ss, tt or ff)
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [setting_from_env CLOCK_CORNER ss]
-set checkpoint [setting_from_env CLOCK_CHECKPOINT 6_route]
+set checkpoint [setting_from_env CLOCK_CHECKPOINT final]
 load_checkpoint $checkpoint [list $corner]
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -35,6 +35,10 @@ set flop_latest [tcl::mathfunc::max {*}[lmap flop $flops { lindex $flop 1 }]]
 set flop_earliest [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 1 }]]
 set skew [expr {$flop_latest - $flop_earliest}]
 
+# Limits by corner: the aim of the clock plan at SS, the mission's caps at TT and FF
+set insertion_limit [dict get $clock_insertion_limits $corner]
+set skew_limit [dict get $clock_skew_limits $corner]
+
 set lines {}
 set failures 0
 lappend lines [format "corner %s, checkpoint %s, %d flops and %d SRAM clock pins on core_clk" $corner $checkpoint \
@@ -48,7 +52,10 @@ lappend lines [format "%s skew over the flops %.1f ps, %.1f to %.1f (limit %d)" 
   $skew $flop_earliest $flop_latest $skew_limit]
 
 # SRAM offsets against the registers that drive each macro's address
-lappend lines [format "%-60s %8s %8s %8s" "SRAM clock pin" arrival drivers offset]
+# The designed offset is -50 ps. Its tolerance is held at SS and reported at the other corners.
+set offset_check [expr {$corner eq "ss"}]
+lappend lines [format "%-60s %8s %8s %8s %8s" "SRAM clock pin" arrival drivers offset error]
+set worst_error 0.0
 foreach sram $srams {
   lassign $sram name arrival
   set pattern [string map {[ \\[ ] \\]} [file dirname $name]]
@@ -56,9 +63,18 @@ foreach sram $srams {
   foreach start [get_fanin -to [get_pins $pattern/addr_in*] -startpoints_only] {
     if {[get_property $start is_register_clock]} { lappend drivers [get_property $start arrival_max_rise] }
   }
-  set mean [expr {[llength $drivers] ? [tcl::mathop::+ {*}$drivers] / [llength $drivers] : 0.0}]
-  lappend lines [format "%-60s %8.1f %8.1f %8.1f" $name $arrival $mean [expr {$arrival - $mean}]]
+  if {![llength $drivers]} { error "clock_report: no registers drive the address of $name" }
+  set mean [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
+  set offset [expr {$arrival - $mean}]
+  set error [expr {$offset + $sram_clock_offset}]
+  if {abs($error) > abs($worst_error)} { set worst_error $error }
+  lappend lines [format "%-60s %8.1f %8.1f %8.1f %8.1f" $name $arrival $mean $offset $error]
 }
+set ok [expr {!$offset_check || abs($worst_error) <= $sram_offset_tolerance}]
+incr failures [expr {!$ok}]
+lappend lines [format "%s worst SRAM offset error %.1f ps against -%d ps (tolerance %d ps%s)" \
+  [expr {$offset_check ? ($ok ? "PASS" : "FAIL") : "REPORT"}] $worst_error $sram_clock_offset $sram_offset_tolerance \
+  [expr {$offset_check ? "" : ", held at SS only"}]]
 
 set file [open $reports/clock_report_$corner.txt w]
 puts $file [join $lines \n]
