@@ -528,64 +528,110 @@ high.
 Clock tree
 ----------
 
-The core_clk tree starts at the west pin at mid-height. Its insertion delay to every sink,
-SRAM clock pins included, is at most 350 ps at every corner, to balance with the roots of the
-load/store unit and the L2, and the skew over the flops is at most 80 ps. We aim at 300 ps and
-60 ps, which leaves room for repair buffers added after the tree.
+The core_clk tree starts at the west pin at mid-height. Its insertion delay to every sink, the
+SRAM clock pins behind their gates included, is at most 350 ps at every corner, to balance with
+the roots of the load/store unit and the L2, and the skew over the flops is at most 80 ps. From
+release 1.2 the tree is built to the aim of 300 ps and 60 ps at SS, which leaves room for
+repair buffers and for a later change of the netlist.
 
-The SRAM clock pins are hung on the register tree about 50 ps ahead of the flops that feed
-them. This is a designed offset, counted inside the insertion cap and not as skew. The macros
-need 50 ps of hold on every input (55 ps with the derate below), and a flop that launches 50 ps
-after the macro's edge covers most of it, which saves most of the hold buffers in front of 20
-macros with over 2,000 input pins between them. The read stage gains the same 50 ps. The
-select stage pays for it, which it can afford, since its path to the address pins is only a
-small multiplexer and the drive to four macros.
+Release 1.0 reached 344.6 ps and 78.7 ps at SS. Its slowest path spent 278.7 ps in seven LVT
+cells and 65.9 ps in wires, and the trunk was already routed 94 to 98% on M6 and M7, so the
+delay was in the cells and not in low-layer wires. The SRAM taps made it worse. They were added
+after the tree was balanced, and 19 of them hung on two level-3 trunk nets, which stretched one
+of those nets to 375 um with an 80 ps slew and added about 32 ps to both figures (*Cause of the
+1.0 clock tree* in the runs).
+
+So the 1.2 tree is built from SLVT cells, which are about 15% faster at SS: a BUFx24 root,
+BUFx16f and BUFx12f buffers, every register clock gate at ICGx8DC and sinks in clusters of up to
+32. The tree and its taps hold about 700 SLVT cells, 1.3% of the block against the limit of 32%.
+Repair never uses SLVT, so the clock cells are freed for the tree step alone. The tree
+builder's own rule (double spacing) stays on the upper levels, and the trunk routes on M6 and M7.
+
+The SRAM clock pins are clocked about 50 ps ahead of the flops that feed their address. This is
+a designed offset, counted inside the insertion cap and not as skew. The macros need 50 ps of
+hold on every input (55 ps with the derate below), and a flop that launches 50 ps after the
+macro's edge covers most of it, which saves most of the hold buffers in front of 20 macros with
+over 2,000 input pins between them. The read stage gains the same 50 ps. The select stage pays
+for it (see `Clock budget`_).
 
 The pclk tree is small (60 flops) and is built on its own.
 
-The core_clk tree is built from BUFx8 and BUFx12 buffers, with every clock gate sized up to
-ICGx5 and the sinks clustered in groups of up to 64. This keeps it at seven levels. With BUFx4
-and BUFx6f allowed, the smallest gate and the default clusters, it had nine levels and 357 to
-364 ps of insertion at SS after routing. The SRAM clock pins are disconnected before the tree is
-built, because the tree builder would otherwise give the macros a tree of their own, clocked well
-ahead of the flops. Once the register tree stands, each macro gets a buffer beside its clock pin,
-fed from the ungated net above its address registers whose arrival comes closest to the designed
-offset.
+SRAM clock gates
+----------------
+
+From release 1.2 every macro wrapper gates its macro's clock with ``stlb_clock_gate``. The
+enable is the wrapper's chip enable (``ce & ~scan_en``), which also drives ``ce_in``, and the
+test enable is ``scan_en``. So every access still gets its edge, a cycle with no access gets
+none, and in shift the gate passes every edge while the macro stays disabled. Only the macro
+sits behind the gate.
+
+The gate is placed beside the macro's clock pin, and the net from gate to macro stays short and
+unbuffered. The smaller gates of the kit take 50 to 140 ps into the 25 fF pin at SS, with 65 to
+290 ps of slew, so the gate is from the DC family (x5p33 to x8, LVT or SLVT), which takes about
+33 ps with 40 ps of slew.
+
+The tree builder would make the gate an ordinary sink and balance it with the flops, which puts
+the macro pin a gate's delay late. So the gate's clock pin is taken off the tree before the tree
+is built. Once the register tree stands, each gate is tapped through a buffer from a tree net
+that switches early enough, that is, at least 45, 75 or 105 ps before the macro's aim. Of those,
+the four nearest the gate at each of the three rooms are tried, with the buffer beside the net's
+driver so that the tree sees only its input, and the one whose macro arrival comes nearest the
+aim is kept. The aim is the mean arrival at the registers that drive the macro's address, less
+50 ps, measured at the macro pin, so the gate's clock pin sees the edge earlier still, by the
+gate's delay (about 80 to 100 ps early at SS).
+
+Tree nets are a level (about 30 ps) apart, so each tap is then trimmed: the tap buffer's drive
+(BUFx4 to BUFx24) and the gate's size and threshold are chosen together for the arrival nearest
+the aim, and a tap that is still early by more than 4 ps gets one delay cell in front of its
+gate. The trim runs on the global routes, where the long tap wires sit on their layers, and again
+on the extracted wires of the routed layout before the last ECO. Every macro's offset must lie
+within 15 ps of its designed value at SS after routing.
+
+The gate's enable is captured at the gate's clock pin, which is early by the offset and the
+gate's delay, so the select stage's enable path pays that much more than in 1.0 (see `Clock
+budget`_). At the first placement its slack, taken 106 ps early, was 157 ps or more from the
+registers, so the enable is formed in the select stage as before.
 
 Measured clock tree
 -------------------
 
-Our own clock script measures the routed tree of the closure layout, built at commit 584a715
-(9,324 flops, 40 of them spares, and 20 SRAM clock pins on core_clk).
+Our own clock script measures the tree of the final layout of release 1.2, 9,324 flops (40 of
+them spares) and 20 SRAM clock pins on core_clk, with extracted parasitics. The 1.0 figures are
+those of the closure layout (commit 584a715).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 14 14 14 14 28
 
    * - Corner
-     - Insertion delay (ps)
-     - Skew over the flops (ps)
-     - Result
+     - Insertion 1.0 (ps)
+     - Insertion 1.2 (ps)
+     - Skew 1.0 (ps)
+     - Skew 1.2 (ps)
+     - SRAM offsets 1.2 (ps, designed -50)
    * - SS
      - 344.6
+     - 264.9
      - 78.7
-     - pass
+     - 29.0
+     - within 12.9 of -50
    * - TT
      - 256.0
+     - 205.4
      - 61.7
-     - pass
+     - 23.1
+     - within 26.5 of -50
    * - FF
      - 206.7
+     - 176.4
      - 52.7
-     - pass
+     - 22.1
+     - within 34.1 of -50
 
-Both limits hold at every corner, but at SS both figures are above the aim (300 and 60 ps), and
-only 5.4 ps and 1.3 ps below the limits. The tree moves by up to 25 ps between placements of the
-same netlist, so a later change to the netlist can break the limit without any fault of its own.
-At SS the SRAM clock pins see the edge 9.3 to 38.9 ps ahead of the registers that feed them in the
-STLB banks, and 20.6 to 76.0 ps ahead in the walk cache, against the designed 50 ps. The largest
-offset is that of the level 4 way 0 pointer macro. Sign-off's own clock figures count registers only: clock latency 287 ps, clock skew 74 ps,
-port skew 38 ps and clock slew 48 ps.
+The limits are 300 ps and 60 ps at SS and 350 ps and 80 ps at TT and FF, and every figure meets
+them. The offsets are trimmed at SS, and they move at the other corners because the tap paths
+have a larger share of wire delay than the register paths. In 1.0 the SRAM clock pins saw the
+edge 9 to 76 ps ahead of their registers at SS against the designed 50 ps.
 
 Clock gating and scan
 ---------------------
@@ -667,14 +713,17 @@ Clock budget
      - Value
      - Note
    * - core_clk insertion delay
-     - 350 ps
-     - cap at every corner, all sinks, aim 300 ps
+     - 300 ps at SS, 350 ps at TT and FF
+     - all sinks, SRAM pins behind their gates included
    * - core_clk skew
-     - 80 ps
-     - cap over the flops, aim 60 ps
+     - 60 ps at SS, 80 ps at TT and FF
+     - over the flops
    * - SRAM clock offset
-     - 50 ps early
+     - 50 ps early, within 15 ps at SS
      - inside the insertion cap, not counted as skew
+   * - SRAM gate enable
+     - setup at the gate's clock pin
+     - early by the offset and the gate's delay, about 80 to 110 ps at SS
    * - uncertainty
      - 35 ps setup, 8 ps hold
      - both clocks
@@ -717,6 +766,39 @@ parity check reduce in parallel at each macro, and the hit select is an AND-OR, 
 60 bits of hit result per bank leave the channel. The other paths to watch are the merge compare
 with its bypass, the parked-load wakeup, flush and oldest select, and the select stage's drive to
 eight macros. We fix them in the RTL until placed timing at SS is within 5% of the period.
+
+Select stage at SS
+------------------
+
+The select stage drives the SRAM address, write data and chip enable. From release 1.2 the chip
+enable is also the enable of the macro's clock gate, and the gate latches it at its own clock
+pin, which sees the edge early by the designed offset and the gate's delay. The enable path's
+budget is therefore the tightest of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - period
+     - 1,111
+   * - setup uncertainty
+     - -35
+   * - gate clock early against the registers (offset and gate delay)
+     - -110
+   * - gate enable setup at SS (estimate from the kit's view)
+     - -67
+   * - 5% late derate on about 900 ps of path
+     - -45
+   * - left for the select logic, the enable and its wire
+     - about 850
+
+The select logic needs much less. The first placement with the gates reported 157 ps or more of
+slack on every register path to a gate enable, with the gate's clock taken 106 ps early, and the
+final layout 92.5 ps or more with the tree in place (*First placement with SRAM clock gates* and
+*Release 1.2 sign-off* in the runs). The worst enable path comes from ``scan_en``, whose
+functional input budget of 555 ps leaves 30.9 ps at SS.
 
 Timing at sign-off
 ------------------
@@ -1172,38 +1254,117 @@ Power estimate
 --------------
 
 The plan counted the macros at full activity and estimated the logic as ``alpha C V^2 f``, with
-internal power taken equal to switching power. The power check of the closure sign-off ran the
-workload at the typical corner on the final netlist. Its figure is an estimate, because the
-SRAM views are typical only. The macro figure is the Liberty power of the SRAM views plus the
-specification's power per macro at full activity.
+internal power taken equal to switching power. The power check runs the workload
+(``+test=workload``) at the typical corner on the final netlist, over the whole run. Its figure
+is an estimate, because the SRAM views are typical only. The macro figure is the Liberty power of
+the SRAM views plus the specification's power per macro at full activity (5 mW for an STLB
+macro, 2 mW for a walk-cache macro), which is added whatever the macro does.
+
+The SRAM views charge 1.345 pJ on each rise and each fall of ``clk`` with no condition on
+``ce_in``, which is 2.419 mW per macro at 899 MHz. In release 1.0 every macro clock pin hung on
+the ungated tree, so the 20 pins drew 48.4 mW of the 122.4 mW that the closure sign-off measured.
+From release 1.2 each macro is clocked through a gate whose enable is its chip enable (see
+`SRAM clock gates`_), so each access costs one rise and one fall (2.69 pJ) and an idle cycle
+costs nothing.
+
+We count each macro's accesses in the workload with a counter bound into the testbench
+(``scripts/macro_accesses.sv``, ``make macro-accesses``). It counts the rising core_clk edges at
+which ``ce_in`` is high, and the rises of the macro's own clock pin. With the gated wrappers the
+two counts are equal for every macro, and with the 1.0 wrappers the pin rises in every cycle.
+The run lasts 6,208 cycles (6,903.3 ns), and the share is the accesses over the cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 35 25
+   :widths: 50 25 25
+
+   * - Macros
+     - Accesses
+     - Share
+   * - bank 0, ways 0 to 3
+     - 4,387, 4,326, 4,306, 4,302
+     - 0.69 to 0.71
+   * - bank 1, ways 0 to 3
+     - 3,462, 3,390, 3,372, 3,371
+     - 0.54 to 0.56
+   * - walk cache level 4, way 0 and way 1 (tag and pointer each)
+     - 320, 303
+     - 0.05
+   * - walk cache level 3, way 0 and way 1
+     - 332, 315
+     - 0.05
+   * - walk cache level 2, way 0 and way 1
+     - 560, 531
+     - 0.09
+   * - all 20 macros
+     - 35,638
+     - 5.741
+
+Every lookup reads the four ways of its bank, so the ways of a bank differ only by their fill
+and invalidation writes. Bank 0 is busier because the workload's collide phase sends all its
+lookups there. A walk starts with one read of all twelve walk-cache macros, and a fill reads and
+writes only the macros of its own level. Sign-off's own run of the test takes another random
+stream (5,926 cycles), whose shares add up to 5.811, 1.2% more. Three seeds of our simulator
+gave 5.700 to 5.779.
+
+So the clock pins of 1.2 should draw 2.419 mW x 5.811 = 14.06 mW. The rest of the macros' Liberty
+power (other pins, outputs, leakage) stays at 2.75 mW. The 20 gates (ICGx8DC at TT, 5.6 fJ in an
+enabled cycle and 0.8 fJ in an idle one) add 0.04 mW. The logic and the clock tree are taken as
+measured in 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 14 14
 
    * - Part
      - Planned (mW)
      - Planned basis
-     - Measured (mW)
-   * - SRAM macros
+     - 1.0 measured (mW)
+     - 1.2 expected (mW)
+   * - macro allowance
      - 64
      - 8 x 5 mW and 12 x 2 mW
-     - 115.1
-   * - clock tree and flops
-     - 14
+     - 64.0
+     - 64.0
+   * - macro clock pins
+     - (in the allowance)
+     - 
+     - 48.4
+     - 14.1
+   * - rest of the macros
+     - (in the allowance)
+     - 
+     - 2.7
+     - 2.7
+   * - SRAM clock gates
+     - 
+     - 
+     - 
+     - 0.04
+   * - clock tree
+     - 14 (with the flops)
      - 8,000 flops, 2 fF each with the tree, every cycle
-     - 5.2 (clock 1.9, sequential 3.3)
-   * - other logic
+     - 1.9
+     - 1.9
+   * - flops and other logic
      - 6
      - 42,000 cells, 1 fF, activity 0.15
-     - 2.1
+     - 5.4
+     - 5.4
    * - total
      - 84
      - 120 mA at 0.7 V
      - 122.4
+     - 88.1
 
 Leakage (2.6 mW) is contained in the measured rows. The logic draws 7.3 mW, about 10 mA, which
 is a third of the planned 29 mA.
+
+The estimate leaves out a few changes, for which we allow 1.2 mW: another random stream in the
+sign-off run (0.5 mW), the gate's size and threshold and the gated 25 fF net (0.1 mW), the new
+tree and its taps (0.3 mW, about 15% of the tree) and the logic after a new placement (0.3 mW,
+about 5%). That gives at most 89.3 mW, and the configuration of the block holds ``power_mw`` to
+90 mW, 28% below 1.0 and under the 100 mW of the release 1.2 plan. Glitches are not counted,
+and the macro views are typical only, so the figure stays an estimate.
 
 Strap width and pitch
 ---------------------

@@ -55,6 +55,12 @@ reason = "every read is one beat, so rlast carries nothing; PTE bits 11:9 are fr
 [power]
 workload = "test=workload"
 
+# Release 1.2 gates each SRAM's clock: 88.1 mW expected at TT on the workload, with 1.2 mW for
+# activity, gate, tree and logic changes (Power estimate in the specification)
+[[goal]]
+figure = "power_mw"
+max = 90
+
 # APB handshake between pclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
