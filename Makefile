@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: floorplan pdn place-global place cts route eco final gds picture images signoff ci-flow checks \
-	check-layers clock-report utilization check-floorplan vt-share
+	check-layers clock-report clock-path utilization check-floorplan vt-share
 
 floorplan: synth
 	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl)
@@ -96,6 +96,13 @@ clock-report: final
 	@status=0; for corner in ss tt ff; do \
 	  CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  cat $(REPORTS)/clock_report_$$corner.txt 2>/dev/null || { tail -20 $(LOGS)/clock_report_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# Clock paths level by level at three corners, for the run records
+clock-path: final
+	@status=0; for corner in ss tt ff; do \
+	  CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_path.tcl > $(LOGS)/clock_path_$$corner.log 2>&1 || status=1; \
+	  head -2 $(REPORTS)/clock_path_$$corner.txt 2>/dev/null || { tail -20 $(LOGS)/clock_path_$$corner.log; status=1; }; \
 	done; exit $$status
 
 utilization: place

@@ -5,7 +5,9 @@ Seaside-STLB design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. Rows R1 to R12 are the findings of that review (*Seaside-STLB plan review*). Rows S1
 to S5 come from a second reading of the plan and the requirements, in which nothing was run.
-Rows M1 and M2 are the two faults that the protocol models found afterwards. Each fix is part of
+Rows M1 and M2 are the two faults that the protocol models found afterwards. Rows R13 to R16 are
+the findings of a review of the release 1.2 respin against the requirements, the plan and the
+design as built, by a reviewer who had no part in it (*Release 1.2 respin* of the plan review). Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -167,6 +169,44 @@ model properties by name.
      - pipeline model: ``no_stale_after_done``. ``+test=invalidate`` (the leaf R beat released
        in the acceptance cycle or up to 2 cycles later, and the old response must come strictly
        before ``inv_done``).
+   * - R13
+     - The SRAM clock step takes every macro clock pin off the tree and taps it from an ungated
+       net. With a gate in the wrapper, the macro is tapped around its gate, so all 20 macros are
+       still clocked in every cycle and the routed netlist no longer matches the RTL. Leaving the
+       macro pins on the tree makes the gate an ordinary sink and puts the macro pin about 56 ps
+       after the flops.
+     - high
+     - The tap moves to the gate's clock pin, which is taken off the tree before it is built and
+       tapped early by the offset and the gate's delay. The gate sits beside the macro pin, and
+       the net between them is short and unbuffered.
+     - sign-off's equiv and rtl checks of the routed netlist, and ``make equivalence``; the
+       power check (macro clock pins at 14.1 mW, *Release 1.2 sign-off*); the own clock
+       script's per-macro offsets at SS, TT and FF (*Release 1.2 clock tree*).
+   * - R14
+     - The tap picks the nearest whole tree net, a level (40 to 50 ps) apart, so a 15 ps
+       tolerance on each macro's offset cannot be met (1.0 measured 9 to 76 ps early against 50).
+     - medium
+     - Each tap is trimmed by the tap buffer's drive, the gate's size and threshold, and one delay
+       cell where it is still early, on the global routes and again on the extracted wires.
+     - own clock script on the final layout: every offset within 12.9 ps of -50 ps at SS, and the
+       offsets at TT and FF reported (*Release 1.2 clock tree*).
+   * - R15
+     - The gate's enable is captured at the gate's clock pin, about 106 ps before the registers
+       at SS, with 57 to 67 ps of setup, so the select stage's enable path needs 60 to 110 ps
+       more than in 1.0, and no run reported its slack.
+     - medium
+     - The select stage's budget gains the enable's setup at the early gate clock. The first
+       placement reports every enable path's slack. The enable stays in the select stage, since
+       it had 157 ps or more to spare.
+     - ``scripts/gate_enables.tcl`` at the first placement (*First placement with SRAM clock
+       gates*) and on the final layout; sign-off's slack check at SS (*Release 1.2 sign-off*).
+   * - R16
+     - The plan said that the chip needs only new timing models for 1.2, but it also takes the new
+       netlist, SPEF and GDS.
+     - low
+     - Wording fixed in the plan, and the integration notes list each view that the chip takes
+       anew.
+     - *Release 1.2* in the integration notes.
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

@@ -614,19 +614,19 @@ those of the closure layout (commit 584a715).
      - 264.9
      - 78.7
      - 29.0
-     - within 12.9 of -50
+     - 37.1 to 60.3 early
    * - TT
      - 256.0
      - 205.4
      - 61.7
      - 23.1
-     - within 26.5 of -50
+     - 23.5 to 54.0 early
    * - FF
      - 206.7
      - 176.4
      - 52.7
      - 22.1
-     - within 34.1 of -50
+     - 15.9 to 53.0 early
 
 The limits are 300 ps and 60 ps at SS and 350 ps and 80 ps at TT and FF, and every figure meets
 them. The offsets are trimmed at SS, and they move at the other corners because the tap paths
@@ -1763,3 +1763,23 @@ with *PERR_LOG.OVERFLOW for two banks, built from spare cells*, which draws the 
 release 1.2 the change is part of the RTL and the testbench (the directed cases of
 ``parity_overflow`` run inside ``+test=parity``). The record of the ECO run is *Metal-only ECO for
 release 1.1* in the runs.
+
+Release 1.2
+-----------
+
+Release 1.2 is a respin, a full mask set, and it is used to take back power and to give the clock
+tree the margin that 1.0 lacked. The function at the ports and registers is that of 1.1.
+
+* The 1.1 change is part of the RTL and the testbench.
+* Each SRAM wrapper gates its macro's clock with its chip enable (see `SRAM clock gates`_). The
+  1.0 macros were clocked in every cycle, and their views charge the clock pin's energy whatever
+  ``ce_in`` holds, so 48.4 mW of the 122.4 mW went into macro clock edges that did nothing. The
+  expected power at TT on the workload is 88.1 mW (see `Power estimate`_).
+* The SRAM clock tap moves to the gate's clock pin, and each tap is trimmed to within 15 ps of
+  the designed offset at SS.
+* The clock tree is built again, from SLVT cells with a stronger root and smaller clusters, to
+  the aim of 300 ps of insertion and 60 ps of skew at SS (see `Clock tree`_).
+
+Outline, pins, macro places and orientations, power grid and spare islands are those of 1.0, so
+the abstract is unchanged. The chip takes the new netlist, SPEF, GDS and timing models.
+
