@@ -38,7 +38,7 @@ endef
 	check-layers clock-report clock-path utilization check-floorplan vt-share
 
 floorplan: synth
-	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl)
+	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins_1_0.tcl)
 
 pdn: floorplan
 	$(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb flow/pdn.tcl)

@@ -189,17 +189,22 @@ cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $mac
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # Pins
-set die_middle [expr {$die_height / 2}]
-set bank_pin_y0 [expr {$bank_y0 - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports {lk*}] -region left:$bank_pin_y0-[expr {$die_height - $core_margin}]
-set_io_pin_constraint -pin_names [get_ports {fl_* inv_* ctx_*}] -region left:$core_margin-$bank_pin_y0
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] \
-  -region left:[expr {$die_middle - 3}]-[expr {$die_middle + 3}]
-set_io_pin_constraint -pin_names [get_ports {axi_*}] -region right:$core_margin-$die_middle
-set_io_pin_constraint -pin_names [get_ports {p*}] \
-  -region bottom:$core_margin-[expr {$core_x0 + $front_end_width + 0.5 * ($die_width - $front_end_width)}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
-place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges -corner_avoidance 2
+# The pins stand where release 1.0 put them, so the abstract and the chip's routing stay as they
+# are. 1.0 placed them with the pin placer inside the edge regions of the plan (lookup pins beside
+# the banks, flush, invalidation and context below them, the clock and reset at mid-height on the
+# west edge, AXI on the lower east edge, APB and scan on the south edge). The placer follows the
+# netlist, so it would move them in every new synthesis.
+source $root/flow/pins_1_0.tcl
+set placed_pins 0
+foreach {name layer x y width height} $frozen_pins {
+  if {[$block findBTerm $name] eq "NULL"} { error "frozen pin $name is not a port of the design" }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed_pins
+}
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+}]]
+if {$placed_pins != $signal_ports} { error "$placed_pins frozen pins for $signal_ports signal ports" }
 
 # Report
 set report [open $reports/floorplan.txt w]
