@@ -20,10 +20,33 @@ report_tns >> $report
 report_check_types -max_slew >> $report
 
 # Placement as routed, to find what the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
 }
+
+# Wires of every net at a new, resized or moved cell are taken off for the router
+proc unroute_changed {before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  return [dict size $touched]
+}
+set before [placement_snapshot]
 
 # SRAM clock taps trimmed once more on the extracted wires
 source $root/flow/sram_trim.tcl
@@ -42,23 +65,9 @@ if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin $setup_
 if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 
-# Wires of every net at a new, resized or moved cell are rerouted
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets rerouted"
-if {[dict size $touched] == 0} {
+set touched [unroute_changed $before]
+puts "eco: $touched nets rerouted"
+if {$touched == 0} {
   global_route -end_incremental
   filler_placement $fill_masters
   global_connect
@@ -73,7 +82,31 @@ global_connect
 
 extract_for_timing
 set file [open $report a]
-puts $file "after the ECO, [dict size $touched] nets rerouted"
+puts $file "after the ECO, $touched nets rerouted"
+close $file
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew >> $report
+
+# Second trim of the SRAM taps
+# The reroute moves the tap wires that the trim touched by up to about 15 ps, so the taps are
+# trimmed again on the new wires, and only the nets of the cells that change are rerouted.
+set before [placement_snapshot]
+remove_fillers
+global_route -start_incremental
+trim_sram_taps $reports/7_sram_trim_2.txt
+detailed_placement
+set touched [unroute_changed $before]
+global_route -end_incremental
+if {$touched > 0} {
+  detailed_route -output_drc $reports/7_eco_drc_2.rpt -droute_end_iter $route_iterations
+}
+filler_placement $fill_masters
+global_connect
+extract_for_timing
+set file [open $report a]
+puts $file "after the second tap trim, $touched nets rerouted"
 close $file
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
