@@ -117,7 +117,7 @@ check-floorplan: place-global
 vt-share: final
 	tclsh scripts/vt_share.tcl $(RESULTS)/final.v
 
-checks: check-layers clock-report utilization check-floorplan vt-share scan-sim xcheck
+checks: check-layers clock-report clock-path utilization check-floorplan vt-share scan-sim xcheck
 
 # CI: through global placement, with the floorplan check, equivalence and the early sign-off
 ci-flow: place-global check-floorplan
