@@ -584,8 +584,9 @@ Tree nets are a level (about 30 ps) apart, so each tap is then trimmed: the tap 
 (BUFx4 to BUFx24) and the gate's size and threshold are chosen together for the arrival nearest
 the aim, and a tap that is still early by more than 4 ps gets one delay cell in front of its
 gate. The trim runs on the global routes, where the long tap wires sit on their layers, and again
-on the extracted wires of the routed layout before the last ECO. Every macro's offset must lie
-within 15 ps of its designed value at SS after routing.
+on the extracted wires of the routed layout in the ECO stage, and once more after that stage's
+reroute, because the reroute moves the trimmed tap wires by up to 13 ps. Every macro's offset
+must lie within 15 ps of its designed value at SS after routing.
 
 The gate's enable is captured at the gate's clock pin, which is early by the offset and the
 gate's delay, so the select stage's enable path pays that much more than in 1.0 (see `Clock
@@ -611,22 +612,22 @@ those of the closure layout (commit 584a715).
      - SRAM offsets 1.2 (ps, designed -50)
    * - SS
      - 344.6
-     - 264.9
+     - 260.5
      - 78.7
-     - 29.0
-     - 37.1 to 60.3 early
+     - 26.0
+     - 43.7 to 52.8 early
    * - TT
      - 256.0
-     - 205.4
+     - 202.6
      - 61.7
-     - 23.1
-     - 23.5 to 54.0 early
+     - 21.4
+     - 32.6 to 48.1 early
    * - FF
      - 206.7
-     - 176.4
+     - 175.2
      - 52.7
-     - 22.1
-     - 15.9 to 53.0 early
+     - 23.3
+     - 26.5 to 49.1 early
 
 The limits are 300 ps and 60 ps at SS and 350 ps and 80 ps at TT and FF, and every figure meets
 them. The offsets are trimmed at SS, and they move at the other corners because the tap paths
@@ -796,9 +797,9 @@ budget is therefore the tightest of the stage.
 
 The select logic needs much less. The first placement with the gates reported 157 ps or more of
 slack on every register path to a gate enable, with the gate's clock taken 106 ps early, and the
-final layout 92.5 ps or more with the tree in place (*First placement with SRAM clock gates* and
+final layout 144.9 ps or more with the tree in place (*First placement with SRAM clock gates* and
 *Release 1.2 sign-off* in the runs). The worst enable path comes from ``scan_en``, whose
-functional input budget of 555 ps leaves 30.9 ps at SS.
+functional input budget of 555 ps leaves 42.4 ps at SS.
 
 Timing at sign-off
 ------------------

@@ -178,6 +178,56 @@ that sign-off judges.
      - 0
      - 8,408
      - `Release 1.1 rebuild <12_release_1_1_rebuild.rst>`_
+   * - cause of the 1.0 clock tree (1.0 database rebuilt)
+     - b308381
+     - clock paths traced at three corners
+     - +35.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,408
+     - `Cause of the 1.0 clock tree <13_clock_tree_cause.rst>`_
+   * - release 1.2, first placement with SRAM clock gates
+     - 567c15c
+     - placement, enable slacks
+     - +58.8 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,096
+     - `First placement with SRAM clock gates <14_first_placement_gates.rst>`_
+   * - release 1.2 clock tree, runs A to H
+     - 567c15c to e4b22bb
+     - routed, own clock script
+     - +25.5 to +42.0 (flow)
+     - 0
+     - +4.9 to +5.5 (flow)
+     - 0
+     - 0 (router)
+     - 8,367 to 8,440
+     - `Release 1.2 clock tree <15_clock_tree_1_2.rst>`_
+   * - release 1.2 sign-off, attempt 1, pins moved
+     - b767d87
+     - SIGNOFF PASS, abstract changed
+     - +27.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,367
+     - `Release 1.2 sign-off <16_release_1_2_signoff.rst>`_
+   * - release 1.2 sign-off, attempt 2, recorded
+     - e4b22bb
+     - SIGNOFF PASS
+     - +35.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,440
+     - `Release 1.2 sign-off <16_release_1_2_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
