@@ -8,7 +8,9 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Unless a row says otherwise, the figures come from the layout of release 1.0, built from
+Release 1.2 is a respin with the same abstract, and what it changes for the chip is in `Release
+1.2`_ below. Unless a row says otherwise, the figures of the other sections come from the layout
+of release 1.0, built from
 synthesis at commit 584a715 and signed off whole in attempt 2 of `Closure on the product grid
 <../runs/08_closure.rst>`_. Figures marked "views report" were read back from the views of that
 layout with ``make views``, ``make views-check``, ``make views-compare`` and ``make
@@ -453,6 +455,93 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.2
+===========
+
+Release 1.2 is a new mask set of the same block. It gates each SRAM's clock and has a new clock
+tree (see *Revision 1.2* in the specification). Its function is that of 1.1. The chip takes a new
+netlist, SPEF, GDS and the two timing models, and its floorplan, abstract, power grid and budgets
+stay as they are. The figures below come from the whole sign-off of the 1.2 layout (attempt 2 of
+*Release 1.2 sign-off* in the runs, commit e4b22bb) and from ``make views``, ``make views-check``,
+``make views-compare`` and ``make views-report`` on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - File
+     - Changed
+     - Why
+   * - ``stlb.lef``
+     - no, byte-identical
+     - Outline, pins, supply straps and obstructions are those of 1.0. The floorplan places every
+       signal pin where 1.0 put it, from a list taken from the 1.0 layout.
+   * - ``final.gds``, ``final.v``, ``final.spef``
+     - yes
+     - New synthesis, placement, clock tree and routing inside the same outline.
+   * - ``stlb_ss.lib``, ``stlb_ff.lib``
+     - yes
+     - The clock latency is about 60 ps shorter at SS (see below), and every arc moves with it.
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``
+     - comment and reference register
+     - Every budget is the same number. The comment gives the new mean arrivals, and other
+       registers of the same arrival stand as ``-reference_pin``.
+
+The block's clock latency is shorter, so a chip that balanced 1.0 must balance the new models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (ps)
+     - 1.0 SS
+     - 1.2 SS
+     - 1.0 FF
+     - 1.2 FF
+   * - ``core_clk`` insertion delay, every sink (own clock script)
+     - 344.6
+     - 260.5
+     - 206.7
+     - 175.2
+   * - ``core_clk`` skew over the flops (own clock script)
+     - 78.7
+     - 26.0
+     - 52.7
+     - 23.3
+   * - ``core_clk`` mean register arrival behind the pin (views report)
+     - 265.1
+     - 205.4
+     - 157.7
+     - 140.6
+   * - ``core_clk`` latency in the model, min and max (views report)
+     - 198.6, 324.6
+     - 149.6, 234.6
+     - 113.8, 195.7
+     - 93.7, 167.8
+   * - ``pclk`` mean register arrival behind the pin (views report)
+     - 97.6
+     - 42.8
+     - 58.6
+     - 29.2
+   * - ``core_clk`` mean arrival in the hand-off SDC, with its driving cell
+     - 285.1
+     - 228.0
+     - 166.1
+     - 150.1
+
+At TT the insertion delay is 202.6 ps and the skew 21.4 ps (256.0 and 61.7 ps in 1.0). The SRAM
+clock pins now see the edge 43.7 to 52.8 ps ahead of their address registers at SS, against the
+designed 50 ps. As in 1.0, the hand-off SDCs time the clock pin behind a BUFx4, which adds about
+23 ps at SS to the mean arrival, and the models start at the pin itself.
+
+The power at TT on the workload is 89.2 mW, an estimate (122.4 mW in 1.0). The macros take
+80.8 mW of it, of which 64.0 mW is the specification's allowance at full activity. The block's
+own static drop is 1.31% (VSS, 9.2 mV) and 1.31% on VDD (9.1 mV), against 0.91% in 1.0, so the
+chip may take 1.69% of the 3% budget, with the straps fed along their length as before.
+
+Read back on the 1.2 netlist and SPEF, the SDCs give the worst slacks of the source constraints
+within 1.0 ps and every port slack within 1.0 ps, and the model stays within 2 ps of the block.
 
 Release 1.1
 ===========

@@ -804,39 +804,43 @@ functional input budget of 555 ps leaves 42.4 ps at SS.
 Timing at sign-off
 ------------------
 
-The whole sign-off of the closure layout (commit 584a715, attempt 2 of *Closure on the product
-grid*) timed it with extracted parasitics, in both modes at SS, TT and FF. Every timing check
-passed, and the worst slacks are these.
+The whole sign-off of the release 1.2 layout (commit e4b22bb, attempt 2 of *Release 1.2 sign-off*)
+timed it with extracted parasitics, in both modes at SS, TT and FF. Every timing check passed,
+and the worst slacks are these. The 1.0 figures are those of the closure layout (commit 584a715).
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 15 20 35
+   :widths: 12 10 10 14 14 40
 
    * - Check
      - Mode
      - Corner
-     - Slack (ps)
-     - Worst path
+     - 1.0 (ps)
+     - 1.2 (ps)
+     - Worst path in 1.2
    * - setup
      - func
      - SS
      - +35.9
-     - ``flush_lqid`` register to the parked-load head VPN
+     - +35.0
+     - ``scan_en`` to the clock gate enable of bank 1 way 0
    * - hold
      - func
      - FF
      - +6.3
+     - +5.0
      - a parked-load entry to the scan input of the next
    * - setup
      - shift
      - SS
      - +912
-     - response data into ``prdata``
+     - +943
+     - response error into ``pslverr``
 
-The worst functional path is the flush compare against the parked loads, not the read stage.
-The scan enable to the SRAM enables, which was worst on earlier layouts, has +179 ps at TT and
-more at SS. Paths through the macros are estimates, because the SRAM timing views are typical
-only.
+In 1.0 the worst functional path was the flush compare against the parked loads. In 1.2 it is
+``scan_en`` into an SRAM gate's enable, which the gate latches at its early clock. The select
+stage's register paths to the gate enables have 144.9 ps or more at SS. Paths through the macros
+are estimates, because the SRAM timing views are typical only.
 
 Sizing
 ======
@@ -1366,6 +1370,12 @@ tree and its taps (0.3 mW, about 15% of the tree) and the logic after a new plac
 about 5%). That gives at most 89.3 mW, and the configuration of the block holds ``power_mw`` to
 90 mW, 28% below 1.0 and under the 100 mW of the release 1.2 plan. Glitches are not counted,
 and the macro views are typical only, so the figure stays an estimate.
+
+The sign-off of the 1.2 layout measured 89.2 mW (attempt 2 of *Release 1.2 sign-off*). The
+macros drew 80.8 mW, 64.0 mW of allowance and 16.8 mW of Liberty power, as estimated. The clock
+tree drew 3.0 mW, 1.1 mW more than in 1.0 and 0.8 mW above its allowance, because the SLVT tree
+has 601 buffers in clusters of 32 where 1.0 had 492 in clusters of 64, with the SRAM taps on
+top. The logic drew 5.4 mW as before.
 
 Strap width and pitch
 ---------------------

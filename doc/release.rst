@@ -2,11 +2,66 @@
 Seaside-STLB releases
 =====================
 
-Release 1.1 is the current release. It is release 1.0 with one functional change made in metal
-only, so both share the outline, pins, cells and clock tree. Its release commit is f5c60c4, and
-``make signoff`` in a clone at that commit rebuilds both releases (*Release 1.1 rebuild* in the
-runs). Release 1.0 is rebuilt the same way from its own release commit 5e04162 (*Release
-rebuild*).
+Release 1.2 is the current release. It is a respin of the block that gates each SRAM's clock
+and builds the clock tree again, with the function of release 1.1 and the abstract of release
+1.0. ``make signoff`` in a clone at its release commit rebuilds and signs it off (*Release 1.2
+rebuild* in the runs). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
+made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
+(*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
+(*Release rebuild*).
+
+Release 1.2
+===========
+
+Release 1.2 takes back power and gives the clock tree margin (*Revision 1.2* in the
+specification). Each SRAM macro is clocked through a gate whose enable is its chip enable, so a
+macro's clock pin toggles only when it is accessed, and the 1.0 macros drew 48.4 mW on clock edges
+that did nothing. The clock tree is built from SLVT cells, with the SRAM gates tapped early and
+trimmed to the designed offset. The 1.1 change (PERR_LOG.OVERFLOW for two banks) is part of the
+RTL, and the testbench is the 1.1 bench. Outline, pins, macro places and orientations, power grid
+and spare islands are those of 1.0, and the abstract LEF is byte-identical to that of 1.0. The
+chip takes the new netlist, SPEF, GDS and timing models (*Release 1.2* in the integration notes).
+The hand-off set has the same files and make targets as in 1.0 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.0
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed, the rest not applicable (attempt 2 of *Release 1.2
+       sign-off*, commit e4b22bb, record written)
+     - SIGNOFF PASS, 28 checks passed
+   * - power at TT on the workload (estimate)
+     - 89.2 mW (goal at most 90 mW)
+     - 122.4 mW
+   * - core_clk insertion and skew at SS (own clock script)
+     - 260.5 ps and 26.0 ps, aims 300 and 60 ps
+     - 344.6 ps and 78.7 ps
+   * - SRAM clock offsets at SS (designed 50 ps early)
+     - 43.7 to 52.8 ps early
+     - 9.3 to 76.0 ps early
+   * - setup and hold slack
+     - +35.0 ps (func, SS) and +5.0 ps (FF)
+     - +35.9 ps and +6.3 ps
+   * - static drop, worst net
+     - 1.31% (VSS)
+     - 0.91% (VDD)
+   * - SLVT share
+     - 1.3%
+     - 0.0%
+   * - cells
+     - 43,329 synthesized
+     - 43,356 synthesized
+   * - bench quality
+     - 12 runs, 99.65% of lines, 99.49% of branches, 28 of 30 mutants caught
+     - the same, with the 1.0 bench
+
+Limitations and estimates are those of 1.0 below, except the clock margin. The worst setup path
+now runs from ``scan_en`` to an SRAM gate's enable (+35.0 ps), because the gate latches the
+enable at its early clock. The block's drop leaves the chip 1.69% of the 3% budget.
 
 Release 1.1
 ===========
