@@ -639,7 +639,8 @@ Clock gating and scan
 
 Register groups with a common enable (port queue entries, stage payloads, MSHR and parked-load
 entries, the request and response registers of the APB side, the counters) sit behind the
-clock gate wrapper, whose test enable is ``scan_en``, so gated registers shift in scan.
+clock gate wrapper, whose test enable is ``scan_en``, so gated registers shift in scan. From release 1.2 each SRAM macro sits
+behind a gate of its own as well (see `SRAM clock gates`_).
 
 Scan flops replace every flop after the floorplan. ASAP7's scan flop has only an inverted
 output, so the chains invert, and a chain of odd length returns its input inverted. There are

@@ -148,6 +148,10 @@ delay and 71.7 ps of wire delay (seven cells, 278.7 and 65.9 ps in 1.0)::
       5 u_mshr_file.u_parked_loads.g_entry[13].u_gate.u_icg   ICGx8DC_ASAP7_75t_SL       4  31.8  13.4   227.8
       6 clkbuf_leaf_3_u_mshr_file_u_parked_loads__01683_      BUFx12f_ASAP7_75t_SL      23  28.7   3.9   260.5
 
+Sign-off's own clock figures count registers only. For this layout (attempt 2 of *Release 1.2
+sign-off*) they are a clock latency of 228 ps, a clock skew of 26 ps, a port skew of 15 ps and a
+clock slew of 32 ps, against 287, 74, 38 and 48 ps for the 1.0 closure layout.
+
 The offsets are trimmed at SS. At TT and FF they spread further, because a tap path has a larger
 share of wire delay than a register path, and wire delay scales less between corners than cell
 delay does. In run F the tree step placed 2,623 hold buffers, against 3,626 in 1.0, because the
