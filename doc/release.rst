@@ -4,8 +4,8 @@ Seaside-STLB releases
 
 Release 1.2 is the current release. It is a respin of the block that gates each SRAM's clock
 and builds the clock tree again, with the function of release 1.1 and the abstract of release
-1.0. ``make signoff`` in a clone at its release commit rebuilds and signs it off (*Release 1.2
-rebuild* in the runs). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
+1.0. Its release commit is 927b290, and ``make signoff`` in a clone at that commit rebuilds and signs
+it off (*Release 1.2 rebuild* in the runs). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).

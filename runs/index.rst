@@ -228,6 +228,16 @@ that sign-off judges.
      - 0
      - 8,440
      - `Release 1.2 sign-off <16_release_1_2_signoff.rst>`_
+   * - release 1.2 rebuild, ``make signoff`` in a fresh clone
+     - 927b290
+     - SIGNOFF PASS, record 19 of 19, every own check
+     - +35.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,440
+     - `Release 1.2 rebuild <17_release_1_2_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
