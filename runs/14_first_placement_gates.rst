@@ -51,6 +51,31 @@ The table gives the range over the macros of each kind, in ps.
      - 147.1 to 173.0
      - 41.1 to 67.0
 
+All 20 gates at the first placement, in ps (``scripts/gate_enables.tcl``, the early columns
+taken 106 ps off)::
+
+    macro                                                registers    early     scan_en    early
+    g_bank[0].u_bank.g_way[0].u_sram.u_macro                 343.4    237.4       179.2     73.2
+    g_bank[0].u_bank.g_way[1].u_sram.u_macro                 331.2    225.2       164.6     58.6
+    g_bank[0].u_bank.g_way[2].u_sram.u_macro                 316.9    210.9       152.8     46.8
+    g_bank[0].u_bank.g_way[3].u_sram.u_macro                 292.3    186.3       147.7     41.7
+    g_bank[1].u_bank.g_way[0].u_sram.u_macro                 263.0    157.0       166.8     60.8
+    g_bank[1].u_bank.g_way[1].u_sram.u_macro                 286.2    180.2       167.4     61.4
+    g_bank[1].u_bank.g_way[2].u_sram.u_macro                 284.5    178.5       173.3     67.3
+    g_bank[1].u_bank.g_way[3].u_sram.u_macro                 275.6    169.6       155.8     49.8
+    u_walker.u_walk_cache.u_level2_way0_pointer.u_macro      425.7    319.7       156.5     50.5
+    u_walker.u_walk_cache.u_level2_way0_tag.u_macro          425.6    319.6       156.5     50.5
+    u_walker.u_walk_cache.u_level2_way1_pointer.u_macro      422.6    316.6       151.3     45.3
+    u_walker.u_walk_cache.u_level2_way1_tag.u_macro          422.6    316.6       151.3     45.3
+    u_walker.u_walk_cache.u_level3_way0_pointer.u_macro      525.3    419.3       162.9     56.9
+    u_walker.u_walk_cache.u_level3_way0_tag.u_macro          519.4    413.4       157.0     51.0
+    u_walker.u_walk_cache.u_level3_way1_pointer.u_macro      567.4    461.4       172.9     66.9
+    u_walker.u_walk_cache.u_level3_way1_tag.u_macro          567.4    461.4       173.0     67.0
+    u_walker.u_walk_cache.u_level4_way0_pointer.u_macro      537.9    431.9       147.1     41.1
+    u_walker.u_walk_cache.u_level4_way0_tag.u_macro          546.8    440.8       156.1     50.1
+    u_walker.u_walk_cache.u_level4_way1_pointer.u_macro      488.0    382.0       149.3     43.3
+    u_walker.u_walk_cache.u_level4_way1_tag.u_macro          488.0    382.0       149.3     43.3
+
 The select stage's enable paths start at ``flush_lqid`` in the banks and at the walk cache's fill
 level and the walker's lookup valid, and they have 157 ps or more with the early clock. So the
 enable stays where it is and is not formed a stage earlier. The worst path to every gate comes

@@ -127,17 +127,25 @@ The tree of run H, on the final layout, at the three corners::
      - 202.6
      - 61.7
      - 21.4
-     - not recorded
+     - 58.0 early to 4.1 late
      - 32.6 to 48.1
    * - FF
      - 206.7
      - 175.2
      - 52.7
      - 23.3
-     - not recorded
+     - 47.7 early to 10.4 late
      - 26.5 to 49.1
 
-All figures are in ps. The slowest path at SS now has six cells, all SLVT, with 188.8 ps of cell
+All figures are in ps. The 1.0 offsets come from the same script on the rebuilt 1.0 database
+(``CLOCK_CHECKPOINT=6_route``), which fails the 1.2 limits at SS, as it should::
+
+    FAIL insertion delay 344.6 ps (limit 300)
+    FAIL skew over the flops 78.7 ps, 265.9 to 344.6 (limit 60)
+    FAIL worst SRAM offset error 40.7 ps against -50 ps (tolerance 15 ps)
+
+In 1.0 some macros at TT and FF saw the edge after their address registers. The slowest path at
+SS now has six cells, all SLVT, with 188.8 ps of cell
 delay and 71.7 ps of wire delay (seven cells, 278.7 and 65.9 ps in 1.0)::
 
     level instance                                            master                fanout  cell  wire arrival

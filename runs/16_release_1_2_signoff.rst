@@ -94,6 +94,32 @@ budget of 555 ps, and the gate latches the enable at its early clock, so that pa
 (42.4 ps in the flow's own extraction). The select stage's register paths to the gate enables
 have 144.9 ps or more at SS (``scripts/gate_enables.tcl`` on the final layout).
 
+The 20 gate enables on the final layout at SS, with the tree in place and the flow's own
+extraction, in ps (``GATE_CHECKPOINT=final``)::
+
+    macro                                                registers  register start                                  scan_en
+    g_bank[0].u_bank.g_way[0].u_sram.u_macro                 211.4  g_bank[0].u_bank.fill_read_q$_SDFF_PP0_/QN         53.8
+    g_bank[0].u_bank.g_way[1].u_sram.u_macro                 233.0  g_bank[0].u_bank.fill_read_q$_SDFF_PP0_/QN         50.9
+    g_bank[0].u_bank.g_way[2].u_sram.u_macro                 194.6  flush_lqid[0]$_DFF_P_/QN                           99.3
+    g_bank[0].u_bank.g_way[3].u_sram.u_macro                 211.0  flush_lqid[0]$_DFF_P_/QN                           93.3
+    g_bank[1].u_bank.g_way[0].u_sram.u_macro                 144.9  flush_lqid[0]$_DFF_P_/QN                           42.4
+    g_bank[1].u_bank.g_way[1].u_sram.u_macro                 209.7  flush_lqid[0]$_DFF_P_/QN                           79.1
+    g_bank[1].u_bank.g_way[2].u_sram.u_macro                 149.9  flush_lqid[0]$_DFF_P_/QN                           57.1
+    g_bank[1].u_bank.g_way[3].u_sram.u_macro                 221.3  flush_lqid[0]$_DFF_P_/QN                          100.6
+    u_walker.u_walk_cache.u_level2_way0_pointer.u_macro      440.4  u_walker.lookup_valid$_SDFF_PP0_/QN               119.2
+    u_walker.u_walk_cache.u_level2_way0_tag.u_macro          415.8  u_walker.lookup_valid$_SDFF_PP0_/QN                86.4
+    u_walker.u_walk_cache.u_level2_way1_pointer.u_macro      442.6  u_walker.lookup_valid$_SDFF_PP0_/QN               102.9
+    u_walker.u_walk_cache.u_level2_way1_tag.u_macro          442.1  u_walker.lookup_valid$_SDFF_PP0_/QN               102.5
+    u_walker.u_walk_cache.u_level3_way0_pointer.u_macro      376.4  u_walker.u_walk_cache.fill_level_q[0]$_DFF_P_/QN    118.0
+    u_walker.u_walk_cache.u_level3_way0_tag.u_macro          378.1  u_walker.u_walk_cache.fill_level_q[0]$_DFF_P_/QN    119.8
+    u_walker.u_walk_cache.u_level3_way1_pointer.u_macro      404.0  u_walker.u_walk_cache.fill_level_q[0]$_DFF_P_/QN    119.0
+    u_walker.u_walk_cache.u_level3_way1_tag.u_macro          401.1  u_walker.u_walk_cache.fill_level_q[0]$_DFF_P_/QN    116.0
+    u_walker.u_walk_cache.u_level4_way0_pointer.u_macro      424.7  u_walker.lookup_valid$_SDFF_PP0_/QN                92.0
+    u_walker.u_walk_cache.u_level4_way0_tag.u_macro          424.6  u_walker.lookup_valid$_SDFF_PP0_/QN                91.9
+    u_walker.u_walk_cache.u_level4_way1_pointer.u_macro      387.0  u_walker.lookup_valid$_SDFF_PP0_/QN                65.1
+    u_walker.u_walk_cache.u_level4_way1_tag.u_macro          388.4  u_walker.lookup_valid$_SDFF_PP0_/QN                66.5
+
+
 The drop rose from 0.91% to 1.31%, at a leaf clock buffer and a hold buffer near the west edge
 at mid-height, where the SLVT root and trunk of the tree stand. It is under the 3% limit, and the
 chip's share falls from 2.09% to 1.69%.
