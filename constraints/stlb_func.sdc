@@ -2,7 +2,7 @@
 
 set constraints_dir [file dirname [info script]]
 
-set core_clk_period 1111
+set core_clk_period 1000
 set pclk_period 10000
 source $constraints_dir/clocks.tcl
 source $constraints_dir/loads.tcl

@@ -11,12 +11,12 @@ top_layer = "M7"                # the product stack has no M8 or M9
 top_supply_layer = "M7"
 
 [timing]
-max_delay_ns = 1.111            # crossings between pclk and core_clk: one core_clk period
+max_delay_ns = 1.0              # crossings between pclk and core_clk: one core_clk period
 
 [[timing.clock]]
-name = "core_clk"
+name = "core_clk"               # 1.0 GHz grade; it also serves the 900 MHz part
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
