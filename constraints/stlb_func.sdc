@@ -2,7 +2,8 @@
 
 set constraints_dir [file dirname [info script]]
 
-set core_clk_period 1000
+source $constraints_dir/core_clock.tcl
+set core_clk_period $core_clk_functional_period
 set pclk_period 10000
 source $constraints_dir/clocks.tcl
 source $constraints_dir/loads.tcl
