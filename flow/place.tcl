@@ -34,6 +34,16 @@ if {[setting_from_env PLACE_STOP ""] eq "global"} {
 # boundary register's drive no longer depends on the pin's wire.
 buffer_ports -inputs -outputs
 
+# scan_en is held at 0 in the functional constraints, so buffer_ports leaves it out. It gets its
+# port buffer here, and three delay cells behind it. The shift mode times it against both clocks,
+# and the core_clk registers are clocked up to about 120 ps after the pclk registers at FF, so the
+# enable must stay that much longer than its pclk reference alone would need.
+set scan_enable_delay_cells [lrepeat 3 HB4xp67_ASAP7_75t_L]
+foreach cell $scan_enable_delay_cells {
+  insert_buffer -net scan_en -buffer_cell $cell -buffer_name scan_en_delay
+}
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port
+
 # Repair at the slow corner
 estimate_parasitics -placement
 repair_design
