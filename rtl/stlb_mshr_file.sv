@@ -364,11 +364,14 @@ module stlb_mshr_file
   always_ff @(posedge replay_clk) begin
     replay_port <= pick_port;
     replay_lqid <= pick_lqid;
-    replay_ppn <= ppn_q[pick_mshr];
-    replay_attr <= attr_q[pick_mshr];
-    replay_fault <= fault_q[pick_mshr];
     replay_mshr_q <= pick_mshr;
   end
+
+  // The translation is read by the registered MSHR number, behind the replay register instead of
+  // ahead of it. The MSHR can be neither freed nor refilled while its replay is in the register.
+  assign replay_ppn = ppn_q[replay_mshr_q];
+  assign replay_attr = attr_q[replay_mshr_q];
+  assign replay_fault = fault_q[replay_mshr_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -174,6 +174,10 @@ module stlb_parked_loads
   logic                  head_live;
   logic                  head_keep;
   logic [NUM_PARKED-1:0] head_candidates;
+  logic [NUM_PARKED-1:0] head_oldest;
+  logic [VPN_W-1:0]      head_oldest_vpn;
+  logic [ASID_W-1:0]     head_oldest_asid;
+  logic                  head_dropped;
   logic [NUM_PARKED-1:0] head_pick;
   logic [VPN_W-1:0]      head_pick_vpn;
   logic [ASID_W-1:0]     head_pick_asid;
@@ -187,22 +191,29 @@ module stlb_parked_loads
   end
 
   // A head that waits keeps its place, so it is left out of the new pick.
+  // A flush drops an ID and every younger one, so if it drops the oldest candidate it drops them
+  // all. The oldest is therefore picked without the flush compare, and cleared after it when
+  // dropped, which keeps the compare off the age matrix.
   always_comb begin
-    head_candidates = unassigned & ~drop;
+    head_candidates = unassigned;
     if (head_live) begin
       head_candidates = head_candidates & ~head_q;
     end
     for (int k = 0; k < NUM_PARKED; k++) begin
-      head_pick[k] = head_candidates[k] && !(|(head_candidates & older_than[k]));
+      head_oldest[k] = head_candidates[k] && !(|(head_candidates & older_than[k]));
     end
-    head_pick_vpn = '0;
-    head_pick_asid = '0;
+    head_oldest_vpn = '0;
+    head_oldest_asid = '0;
     for (int k = 0; k < NUM_PARKED; k++) begin
-      if (head_pick[k]) begin
-        head_pick_vpn = head_pick_vpn | vpn_q[k];
-        head_pick_asid = head_pick_asid | asid_q[k];
+      if (head_oldest[k]) begin
+        head_oldest_vpn = head_oldest_vpn | vpn_q[k];
+        head_oldest_asid = head_oldest_asid | asid_q[k];
       end
     end
+    head_dropped = |(head_oldest & drop);
+    head_pick = head_dropped ? '0 : head_oldest;
+    head_pick_vpn = head_dropped ? '0 : head_oldest_vpn;
+    head_pick_asid = head_dropped ? '0 : head_oldest_asid;
   end
 
   always_ff @(posedge clk) begin
