@@ -139,22 +139,24 @@ images: picture
 ci:
 	scripts/ci.sh
 
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner, so the fast
-# model never takes the slow corner's delays), netlist, SPEF and one stand-alone SDC a mode
+# Hand-off views: GDS, abstract LEF, Liberty of each mode at SS and FF (one session a mode and
+# corner, so the fast model never takes the slow corner's delays), netlist, SPEF and one
+# stand-alone SDC a mode
 VIEWS := $(RESULTS)/views
 VIEW_MODES := func shift
 VIEWS_NEEDS ?= final
 .PHONY: views views-check views-compare views-report
 views: $(VIEWS_NEEDS)
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
 	@for mode in $(VIEW_MODES); do \
 	  echo "views: $$mode SDC"; \
 	  VIEW_MODE=$$mode $(PNR_RUN) flow/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
 	done
-	@for corner in ss ff; do \
-	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
+	@for mode in $(VIEW_MODES); do for corner in ss ff; do \
+	  echo "views: $$mode $$corner"; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/final.spef $(VIEWS)/
 	@ls $(VIEWS)
 
@@ -174,26 +176,33 @@ views-check:
 	@tclsh scripts/sdc_compare.tcl $(READBACK) $(HANDOFF_SDC) > $(READBACK)/views_check.txt; status=$$?; \
 	  cat $(READBACK)/views_check.txt; exit $$status
 
-# One model against the block: a lookup input and output, timed on the Liberty model and on the
-# block's netlist and SPEF with the same budgets, one session a corner and side, within 2 ps
+# Each model against the block: an input and an output of the mode (lookup port 0 in the functional
+# mode, scan_en and scan_out[0] in the shift mode), timed on the Liberty model and on the block's
+# netlist and SPEF with the same budgets, one session a mode, corner and side, within 2 ps
 COMPARE := $(RESULTS)/model_compare
 views-compare:
 	@mkdir -p $(COMPARE)
-	@for corner in ss ff; do for side in block model; do \
-	  rm -f $(COMPARE)/$${corner}_$$side.tsv; \
-	  COMPARE_CORNER=$$corner COMPARE_SIDE=$$side COMPARE_OUT=$(COMPARE)/$${corner}_$$side.tsv \
-	    $(PNR_RUN) scripts/model_compare.tcl > $(COMPARE)/$${corner}_$$side.log 2>&1 || tail -5 $(COMPARE)/$${corner}_$$side.log; \
-	done; done
-	@status=0; printf '%-6s %-16s %-6s %10s %10s %8s\n' corner port check block model diff; \
-	for corner in ss ff; do \
-	  if [ ! -s $(COMPARE)/$${corner}_block.tsv ] || [ ! -s $(COMPARE)/$${corner}_model.tsv ]; then \
-	    echo "views-compare: $$corner has no figures"; status=1; continue; fi; \
-	  paste $(COMPARE)/$${corner}_block.tsv $(COMPARE)/$${corner}_model.tsv | awk -v corner=$$corner ' \
-	    { diff = $$6 - $$3; bad = ($$1 != $$4 || $$3 !~ /^-?[0-9.]+$$/ || $$6 !~ /^-?[0-9.]+$$/ || diff > 2 || diff < -2); \
-	      printf "%-6s %-16s %-6s %10.2f %10.2f %8.2f%s\n", corner, $$1, $$2, $$3, $$6, diff, bad ? "  FAIL" : ""; \
-	      if (bad) failed = 1 } END { exit failed }' || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "views-compare: PASS, model within 2 ps of the block"; else echo "views-compare: FAIL"; fi; exit $$status
+	@for mode in $(VIEW_MODES); do for corner in ss ff; do for side in block model; do \
+	  name=$${mode}_$${corner}_$$side; rm -f $(COMPARE)/$$name.tsv; \
+	  COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_SIDE=$$side COMPARE_OUT=$(COMPARE)/$$name.tsv \
+	    $(PNR_RUN) scripts/model_compare.tcl > $(COMPARE)/$$name.log 2>&1 || tail -5 $(COMPARE)/$$name.log; \
+	done; done; done
+	@status=0; printf '%-6s %-6s %-16s %-6s %10s %10s %8s\n' mode corner port check block model diff; \
+	for mode in $(VIEW_MODES); do for corner in ss ff; do \
+	  name=$${mode}_$$corner; \
+	  if [ ! -s $(COMPARE)/$${name}_block.tsv ] || [ ! -s $(COMPARE)/$${name}_model.tsv ]; then \
+	    echo "views-compare: $$mode $$corner has no figures"; status=1; continue; fi; \
+	  paste $(COMPARE)/$${name}_block.tsv $(COMPARE)/$${name}_model.tsv | awk -v mode=$$mode -v corner=$$corner ' \
+	    { ok = ($$3 ~ /^-?[0-9.]+$$/ && $$6 ~ /^-?[0-9.]+$$/); diff = $$6 - $$3; \
+	      bad = ($$1 != $$4 || $$2 != $$5 || !ok || diff > 2 || diff < -2); \
+	      block = $$3 ~ /^-?[0-9.]+$$/ ? sprintf("%.2f", $$3) : ($$3 == "" ? "missing" : $$3); \
+	      model = $$6 ~ /^-?[0-9.]+$$/ ? sprintf("%.2f", $$6) : ($$6 == "" ? "missing" : $$6); \
+	      printf "%-6s %-6s %-16s %-6s %10s %10s %8s%s\n", mode, corner, $$1, $$2, block, model, \
+	        ok ? sprintf("%.2f", diff) : "-", bad ? "  FAIL" : ""; \
+	      if (bad) failed = 1 } \
+	    END { if (NR != 4) { printf "views-compare: %s %s has %d figures of 4\n", mode, corner, NR; failed = 1 }; exit failed }' || status=1; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "views-compare: PASS, every model within 2 ps of the block"; else echo "views-compare: FAIL"; fi; exit $$status
 
 # Figures of the built views, for the run record and the integration notes
 views-report:

@@ -1,6 +1,7 @@
-# Hand-off views of one corner: Liberty timing model, and the abstract LEF with the slow one
+# Liberty timing model of one mode and corner, and the abstract LEF with the functional SS one
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+set mode [setting_from_env VIEW_MODE func]
 set corner [setting_from_env VIEW_CORNER ss]
 set views $results/views
 
@@ -12,10 +13,10 @@ read_spef $results/final.spef
 # The model counts a port's driving cell into every arc (25 ps on the clock pins), and the drivers
 # belong to the level above, so the stand-alone SDC is read without its set_driving_cell lines.
 # set_drive 0 does not help here, because a driving cell, once set, wins over it.
-set channel [open $views/stlb_func.sdc r]
+set channel [open $views/stlb_$mode.sdc r]
 set lines [split [read $channel] "\n"]
 close $channel
-set undriven $results/views_func_undriven.sdc
+set undriven $results/views_${mode}_${corner}_undriven.sdc
 set channel [open $undriven w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
 close $channel
@@ -23,8 +24,8 @@ read_sdc $undriven
 set_propagated_clock [all_clocks]
 read_spef $results/final.spef
 
-set model $views/stlb_$corner.lib
-write_timing_model -library_name stlb_$corner $model
+set model $views/stlb_${mode}_$corner.lib
+write_timing_model -library_name stlb_${mode}_$corner $model
 
 # The mean register arrival behind the clock pin goes into the library comment, because the model
 # gives only the earliest and latest sink, and the port budgets count from the mean.
@@ -74,6 +75,6 @@ close $channel
 # Abstract
 # The block uses every layer of the product stack, so each layer in use is blocked over the whole
 # die, and the chip's router never takes a track over the block.
-if {$corner eq "ss"} {
+if {$mode eq "func" && $corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/stlb.lef
 }

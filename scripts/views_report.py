@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 INTERFACES = (
     ("lookup", r"lk\d_"),
@@ -249,22 +250,15 @@ def read_liberty(path):
             "templates": templates, "pins": pins, "means": {clock: float(value) for clock, value in means.items()}}
 
 
-def port_budgets():
-    budgets = {}
-    for path in sorted((ROOT / "constraints").glob("ports_*.tcl")):
-        for line in read(path).splitlines():
-            found = re.match(r"set_(input|output)_delay .*-max\s+([\d.]+)\s+\[get_ports \{([^}]*)\}\]", line)
-            if found:
-                for pattern in found.group(3).split():
-                    budgets.setdefault(found.group(1), []).append((glob_regex(pattern), float(found.group(2))))
+def port_loads():
     loads = []
     for line in read(ROOT / "constraints" / "loads.tcl").splitlines():
         found = re.match(r"set_load\s+([\d.]+)\s+\[get_ports \{?([^}\]]*)\}?\]", line)
         if found:
             loads += [(glob_regex(pattern), float(found.group(1))) for pattern in found.group(2).split()]
-    if not budgets.get("input") or not budgets.get("output") or not loads:
-        raise ViewError("constraints: no port budgets or loads found")
-    return budgets, loads
+    if not loads:
+        raise ViewError("constraints: no port loads found")
+    return loads
 
 
 def first_match(rules, name):
@@ -274,34 +268,46 @@ def first_match(rules, name):
     return None
 
 
-def sdc_periods(path):
-    periods = {m.group(1): float(m.group(2)) for m in re.finditer(r"create_clock -name (\S+) -period ([\d.]+)", read(path))}
+def sdc_figures(path):
+    """Clock periods and the -max port budgets {(direction, port, clock): ps} of a hand-off SDC."""
+    text = read(path)
+    periods = {m.group(1): float(m.group(2)) for m in re.finditer(r"create_clock -name (\S+) -period ([\d.]+)", text)}
     if not periods:
         raise ViewError(f"{path}: no clock")
-    return periods
+    budgets = {}
+    for line in text.splitlines():
+        found = re.match(r"set_(input|output)_delay ([-\d.]+) .*\[get_ports \{([^}]*)\}\]$", line)
+        clock = re.search(r" -clock \[get_clocks \{(\S+)\}\]", line)
+        if found and clock and " -max" in line:
+            for port in found.group(3).split():
+                budgets[(found.group(1), port, clock.group(1))] = float(found.group(2))
+    if {direction for direction, _, _ in budgets} != {"input", "output"}:
+        raise ViewError(f"{path}: no input or output budgets found")
+    return periods, budgets
 
 
-def liberty_section(views, budgets, loads, periods):
+def liberty_section(views, mode, periods, budgets, loads):
     lines = []
     for corner in CORNERS:
-        model = read_liberty(views / f"stlb_{corner}.lib")
+        model_file = f"stlb_{mode}_{corner}.lib"
+        model = read_liberty(views / model_file)
         templates = model["templates"]
-        lines.append(f"corner {corner} (stlb_{corner}.lib): {len(model['pins'])} pins, area {model['area']:.1f} um2, "
+        lines.append(f"mode {mode}, corner {corner} ({model_file}): {len(model['pins'])} pins, area {model['area']:.1f} um2, "
                      f"time unit {model['time_unit']}")
         means = model["means"]
         if set(means) != set(periods):
-            raise ViewError(f"stlb_{corner}.lib: the comment gives no mean arrival for {' '.join(sorted(set(periods) - set(means)))}")
+            raise ViewError(f"{model_file}: the comment gives no mean arrival for {' '.join(sorted(set(periods) - set(means)))}")
         for clock in sorted(periods):
             pin = model["pins"].get(clock)
             if pin is None:
-                raise ViewError(f"stlb_{corner}.lib: no pin {clock}")
+                raise ViewError(f"{model_file}: no pin {clock}")
             latency = {}
             for arc in (g for g in pin["groups"] if g["type"] == "timing"):
                 kind = arc["attrs"].get("timing_type", "")
                 if kind.endswith("clock_tree_path"):
                     latency[kind] = max(evaluate(g, templates, {}) for g in arc["groups"] if g["type"].startswith("cell_"))
             if len(latency) != 2:
-                raise ViewError(f"stlb_{corner}.lib: {clock} has no clock tree paths")
+                raise ViewError(f"{model_file}: {clock} has no clock tree paths")
             lines.append(f"  {clock} latency at 0 ps slew: min {latency['min_clock_tree_path']:.1f} ps, "
                          f"max {latency['max_clock_tree_path']:.1f} ps; mean register arrival from the pin "
                          f"{means[clock]:.1f} ps; period {periods[clock]:.0f} ps")
@@ -321,7 +327,7 @@ def liberty_section(views, budgets, loads, periods):
                     key = kind.split("_")[0]
                     if value > row.get(key, (-math.inf,))[0]:
                         row[key] = (value, name)
-                    budget = first_match(budgets["input"], name)
+                    budget = budgets.get(("input", name, clock))
                     if budget is not None:
                         row["in"] = budget
                 elif kind == "rising_edge" and direction == "output":
@@ -332,7 +338,7 @@ def liberty_section(views, budgets, loads, periods):
                             row["early"] = (min(values), name)
                     elif max(values) > row.get("late", (-math.inf,))[0]:
                         row["late"] = (max(values), name)
-                    budget = first_match(budgets["output"], name)
+                    budget = budgets.get(("output", name, clock))
                     if budget is not None:
                         row["out"] = budget
         lines.append("")
@@ -366,7 +372,7 @@ def liberty_section(views, budgets, loads, periods):
         for key in ("setup", "hold", "late"):
             found = [item for item in worst if item[2] == key]
             if not found:
-                raise ViewError(f"stlb_{corner}.lib: no {key} arc")
+                raise ViewError(f"{model_file}: no {key} arc")
             value, name, _ = max(found)
             lines.append(f"  worst {'clock to output' if key == 'late' else key}: {value:.1f} ps at {name}")
         lines.append("")
@@ -456,9 +462,15 @@ def main():
     try:
         lines = [f"Seaside-STLB views in {views}", "", "LEF stlb.lef"]
         lines += ["  " + line if line else "" for line in lef_section(read_lef(views / "stlb.lef"))]
-        budgets, loads = port_budgets()
-        periods = sdc_periods(views / "stlb_func.sdc")
-        lines += ["", "Liberty"] + liberty_section(views, budgets, loads, periods)
+        missing = [f"stlb_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS
+                   if not (views / f"stlb_{mode}_{corner}.lib").is_file()]
+        if missing:
+            raise ViewError(f"{views}: no {', '.join(missing)}")
+        loads = port_loads()
+        lines += ["", "Liberty"]
+        for mode in MODES:
+            periods, budgets = sdc_figures(views / f"stlb_{mode}.sdc")
+            lines += liberty_section(views, mode, periods, budgets, loads)
         netlist, _ = netlist_section(views / "final.v")
         lines += ["Netlist and parasitics"] + ["  " + line for line in netlist + spef_section(views / "final.spef")]
         gds = views / "final.gds"
