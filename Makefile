@@ -117,7 +117,28 @@ check-floorplan: place-global
 vt-share: final
 	tclsh scripts/vt_share.tcl $(RESULTS)/final.v
 
-checks: check-layers clock-report clock-path utilization check-floorplan vt-share scan-sim xcheck
+# scan_en in the shift mode at SS and FF: setup and hold into each clock's registers, and its slew
+scan-enable: final
+	@status=0; for corner in ss ff; do \
+	  SCAN_CORNER=$$corner $(PNR_RUN) scripts/scan_enable.tcl > $(LOGS)/scan_enable_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORTS)/scan_enable_$$corner.txt 2>/dev/null || { tail -20 $(LOGS)/scan_enable_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# Reports for the run records: setup paths by class at placement and on the final layout, and the
+# hold buffers
+.PHONY: path-classes hold-buffers scan-enable
+path-classes: final
+	@for checkpoint in 4_place final; do \
+	  CLASS_CHECKPOINT=$$checkpoint $(PNR_RUN) scripts/path_classes.tcl > $(LOGS)/path_classes_$$checkpoint.log 2>&1 \
+	    || { tail -20 $(LOGS)/path_classes_$$checkpoint.log; exit 1; }; \
+	  sed -n '1,/^$$/p' $(REPORTS)/path_classes_$$checkpoint.txt; \
+	done
+
+hold-buffers: final
+	$(PNR_RUN) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
+	@cat $(REPORTS)/hold_buffers_final.txt
+
+checks: check-layers clock-report clock-path utilization check-floorplan vt-share scan-enable scan-sim xcheck
 
 # CI: through global placement, with the floorplan check, equivalence and the early sign-off
 ci-flow: place-global check-floorplan

@@ -1,0 +1,125 @@
+# Setup paths at SS sorted into classes by start and end (CLASS_CHECKPOINT, default final)
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set checkpoint [setting_from_env CLASS_CHECKPOINT final]
+set slack_window [setting_from_env CLASS_WINDOW 100000]
+load_checkpoint $checkpoint [list ss]
+set placed [regexp {^4} $checkpoint]
+set routed [regexp {^(6|7|final)} $checkpoint]
+if {!$placed} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $reports/path_classes.spef
+  read_spef $reports/path_classes.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Class of a path, first by its ports, then by the SRAMs and their gates, then by the unit it ends in
+proc pin_master {pin} {
+  set cells [get_cells -quiet -of_objects $pin]
+  if {$cells eq ""} { return "" }
+  get_property $cells ref_name
+}
+
+proc path_point {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} { return $port }
+  get_pins $name
+}
+
+proc path_class {start end start_master} {
+  global macro_masters
+  if {$start eq "scan_en"} { return "scan_en" }
+  if {[string match lk*_req_* $start]} { return "lookup in" }
+  if {[regexp {^(fl_|inv_|ctx_|core_rst_n)} $start]} { return "control in" }
+  if {[string match axi_* $start]} { return "AXI in" }
+  if {[regexp {^(lk[0-9]*_rsp_|lk[0-9]*_req_ready)} $end]} { return "response out" }
+  if {[regexp {^(inv_ready|inv_done|ctx_idle)$} $end]} { return "control out" }
+  if {[string match axi_* $end]} { return "AXI out" }
+  if {[regexp {^p[a-z]+} $start] || [regexp {^p[a-z]+} $end] || [string match scan_* $start]
+      || [string match scan_* $end]} { return "APB and scan ports" }
+  if {$start_master in $macro_masters} {
+    if {[string match *u_walk_cache* $end]} { return "walk cache read" }
+    return "SRAM read stage"
+  }
+  if {[regexp {u_sram\.u_clock_gate\.u_icg/ENA$} $end]} { return "SRAM gate enables" }
+  if {[string match *u_mshr_file* $end] || [string match *u_mshr_file* $start]} { return "merge and wakeup" }
+  if {[regexp {u_walker|u_walk_cache|u_axi_read} $end]} { return "walker and walk cache" }
+  if {[string match *u_bank* $end]} { return "bank and fill" }
+  return "other registers"
+}
+
+set classes {"lookup in" "response out" "control in" "control out" "AXI in" "AXI out" "APB and scan ports"
+  "SRAM read stage" "walk cache read" "SRAM gate enables" "merge and wakeup" "walker and walk cache"
+  "bank and fill" "other registers" "scan_en"}
+foreach class $classes {
+  set failing($class) 0
+  set total($class) 0.0
+  set worst($class) ""
+}
+
+# Worst path of each endpoint within the window
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max $slack_window -unique_paths_to_endpoint]
+set endpoints 0
+set failing_all 0
+set tns 0.0
+foreach path $paths {
+  set start_pin [get_property $path startpoint]
+  set end_pin [get_property $path endpoint]
+  set start [get_full_name $start_pin]
+  set end [get_full_name $end_pin]
+  set slack [get_property $path slack]
+  set class [path_class $start $end [pin_master $start_pin]]
+  incr endpoints
+  if {$slack < 0} {
+    regsub -all {\[[0-9]+\]} [regsub {/[A-Za-z0-9_]+$} $end ""] {[*]} group
+    regsub {\$_[A-Z0-9_]+_$} $group "" group
+    set key [list $class $group]
+    if {![info exists group_worst($key)] || $slack < $group_worst($key)} { set group_worst($key) $slack }
+    incr group_count($key)
+    incr failing($class)
+    incr failing_all
+    set total($class) [expr {$total($class) + $slack}]
+    set tns [expr {$tns + $slack}]
+  }
+  if {$worst($class) eq "" || $slack < [lindex $worst($class) 0]} {
+    set worst($class) [list $slack $start $end]
+  }
+}
+
+set lines [list [format "checkpoint %s at SS, %s clocks, %d endpoints, worst path of each" $checkpoint \
+  [expr {$placed ? "ideal" : "propagated"}] $endpoints]]
+set wns [lindex [lsort -real [lmap class $classes { expr {$worst($class) eq "" ? [continue] : [lindex $worst($class) 0]} }]] 0]
+lappend lines [format "WNS %.1f ps  TNS %.1f ps  failing endpoints %d" $wns $tns $failing_all]
+lappend lines [format "%-22s %8s %10s %9s  %s" class failing "TNS ps" "worst ps" "worst path"]
+foreach class $classes {
+  if {$worst($class) eq ""} {
+    lappend lines [format "%-22s %8d %10.1f %9s  %s" $class 0 0.0 "-" "none within the window"]
+    continue
+  }
+  lassign $worst($class) slack start end
+  lappend lines [format "%-22s %8d %10.1f %9.1f  %s -> %s" $class $failing($class) $total($class) $slack $start $end]
+}
+
+set file [open $reports/path_classes_$checkpoint.txt w]
+puts $file [join $lines \n]
+puts $file "\nfailing endpoints by register, worst first"
+foreach key [lsort -command {apply {{a b} { expr {$::group_worst($a) < $::group_worst($b) ? -1 : 1} }}} [array names group_worst]] {
+  puts $file [format "%-22s %5d %9.1f  %s" [lindex $key 0] $group_count($key) $group_worst($key) [lindex $key 1]]
+}
+foreach class $classes {
+  if {$worst($class) eq ""} continue
+  lassign $worst($class) slack start end
+  puts $file "\n=== $class: worst path"
+  close $file
+  report_checks -from [path_point $start] -to [path_point $end] -path_delay max -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 >> $reports/path_classes_$checkpoint.txt
+  set file [open $reports/path_classes_$checkpoint.txt a]
+}
+close $file
+puts [join $lines \n]
