@@ -57,14 +57,24 @@ foreach entry $gates {
   set enable [get_pins [string map {[ \\[ ] \\]} $gate]/ENA]
   lassign [enable_slack $registers $enable] register_slack register_start
   lassign [enable_slack [all_inputs] $enable] port_slack port_start
-  if {$register_slack eq "" || $port_slack eq ""} { error "gate_enables: no timed path ends at $gate/ENA" }
-  if {$placed} {
-    lappend lines [format "%-52s %8.1f %8.1f  %-36s %8.1f %8.1f  %s" $macro $register_slack \
-      [expr {$register_slack - $early}] $register_start $port_slack [expr {$port_slack - $early}] $port_start]
+  if {$register_slack eq ""} { error "gate_enables: no timed path from a register ends at $gate/ENA" }
+  # The functional mode holds scan_en at 0, so no input reaches an enable there.
+  if {$port_slack eq ""} {
+    set port_figures [list - -]
+    set port_start "no input reaches the enable"
   } else {
-    lappend lines [format "%-52s %8.1f  %-36s %8.1f  %s" $macro $register_slack $register_start $port_slack $port_start]
+    set port_figures [list [format %.1f $port_slack] [format %.1f [expr {$port_slack - $early}]]]
   }
-  foreach figure [list [expr {$register_slack - $early}] [expr {$port_slack - $early}]] {
+  if {$placed} {
+    lappend lines [format "%-52s %8.1f %8.1f  %-36s %8s %8s  %s" $macro $register_slack \
+      [expr {$register_slack - $early}] $register_start {*}$port_figures $port_start]
+  } else {
+    lappend lines [format "%-52s %8.1f  %-36s %8s  %s" $macro $register_slack $register_start \
+      [lindex $port_figures 0] $port_start]
+  }
+  set figures [list [expr {$register_slack - $early}]]
+  if {$port_slack ne ""} { lappend figures [expr {$port_slack - $early}] }
+  foreach figure $figures {
     if {$worst eq "" || $figure < $worst} { set worst $figure }
   }
 }
