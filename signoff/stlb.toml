@@ -55,11 +55,11 @@ reason = "every read is one beat, so rlast carries nothing; PTE bits 11:9 are fr
 [power]
 workload = "test=workload"
 
-# Release 1.2 gates each SRAM's clock: 88.1 mW expected at TT on the workload, with 1.2 mW for
-# activity, gate, tree and logic changes (Power estimate in the specification)
+# Release 1.3 runs at 1,000 ps: 91.7 mW expected at TT on the workload, with 1.2 mW for activity,
+# tree and logic changes (Power estimate in the specification)
 [[goal]]
 figure = "power_mw"
-max = 90
+max = 93
 
 # APB handshake between pclk and core_clk
 [[crossing]]
