@@ -1,20 +1,27 @@
 # Placement: scan swap, global placement, scan stitch, spare cells, timing-driven placement and repair
 source [file join [file dirname [info script]] settings.tcl]
-load_checkpoint 3_pdn
-
+# The scan swap replaces every flop, and a constraint that names a replaced register would be
+# dropped with it (the crossing bound names its registers), so the constraints come after the swap.
+set_thread_count $threads
+read_libraries
+read_db $results/3_pdn.odb
 source $root/flow/scan_swap.tcl
+read_sdc $sdc_func
+source $rc_file
+set_dont_use $dont_use
 set_max_fanout $max_fanout [current_design]
 
 # First placement, for the stitch
 global_placement -density $place_density
 source $root/flow/scan_stitch.tcl
 
-# Spare islands come after the stitch, so no chain takes their flops.
-source $root/flow/spares.tcl
-
 # Timing-driven placement
 estimate_parasitics -placement
 global_placement -timing_driven -incremental -density $place_density
+
+# Spare islands come after the stitch, so no chain takes their flops, and after the timing-driven
+# placement, which moves logic between the regions, so each region's share follows its final logic.
+source $root/flow/spares.tcl
 
 # CI stops here, with a legal copy of the global placement for the checks and the early sign-off
 if {[setting_from_env PLACE_STOP ""] eq "global"} {

@@ -144,10 +144,9 @@ set place_density 0.62
 set region_density_limit [setting_from_env REGION_DENSITY_LIMIT 0.80]
 
 # spare cells
-# AO22x1 stands in for a 2:1 mux, which the kit lacks. Timing-driven placement adds about 14% of
-# buffers after the islands go in, so 1.1% of the cells at that point ends near 1% of the placed
-# function.
-set spare_share 0.011
+# AO22x1 stands in for a 2:1 mux, which the kit lacks. The layout keeps the 40 islands (480 cells)
+# of release 1.0, about 1% of the placed function.
+set spare_islands 40
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_island {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L

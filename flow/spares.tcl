@@ -44,8 +44,7 @@ proc apportion {weights count} {
 }
 
 # Islands by region, then by tile
-set island_cells [expr {[llength $spare_island] + 1}]
-set island_count [expr {max(1, round($spare_share * $function_cells / $island_cells))}]
+set island_count $spare_islands
 set region_area [dict create]
 foreach {name box} $regions { dict set region_area $name 0.0 }
 dict for {key value} $logic {
