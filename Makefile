@@ -134,6 +134,17 @@ path-classes: final
 	  sed -n '1,/^$$/p' $(REPORTS)/path_classes_$$checkpoint.txt; \
 	done
 
+# The final layout timed at another functional period, SS and FF: GRADE_PERIOD=1111 for the
+# 900 MHz part
+GRADE_PERIOD ?= 1111
+.PHONY: grade-timing
+grade-timing: final
+	@for corner in ss ff; do \
+	  GRADE_PERIOD=$(GRADE_PERIOD) GRADE_CORNER=$$corner $(PNR_RUN) scripts/grade_timing.tcl \
+	    > $(LOGS)/grade_$(GRADE_PERIOD)_$$corner.log 2>&1 || { tail -20 $(LOGS)/grade_$(GRADE_PERIOD)_$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/grade_$(GRADE_PERIOD)_$$corner.txt; \
+	done
+
 hold-buffers: final
 	$(PNR_RUN) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
 	@cat $(REPORTS)/hold_buffers_final.txt
