@@ -165,13 +165,19 @@ foreach entry $sram_gates {
   set buffer [$block findInst [get_full_name $buffer]]
   set input [$buffer findITerm A]
 
+  # A tap on a net far from the gate drives a long wire, so the buffer is also tried halfway,
+  # where it splits that wire in two.
   set best ""
   foreach candidate $ranked {
-    lassign $candidate net distance x y
+    lassign $candidate net distance driver_x driver_y
     $input disconnect
     $input connect $net
-    $buffer setLocation $x $y
-    set best [choose $best [macro_arrival $pattern] $target $candidate]
+    foreach share {0.0 0.5} {
+      set x [expr {round($driver_x + $share * ($gate_x - $driver_x))}]
+      set y [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+      $buffer setLocation $x $y
+      set best [choose $best [macro_arrival $pattern] $target [list $net $distance $x $y]]
+    }
   }
   lassign [lindex $best 0] net distance x y
   $input disconnect
