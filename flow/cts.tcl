@@ -165,16 +165,25 @@ foreach entry $sram_gates {
   set buffer [$block findInst [get_full_name $buffer]]
   set input [$buffer findITerm A]
 
-  # A tap on a net far from the gate drives a long wire, so the buffer is also tried halfway,
-  # where it splits that wire in two.
   set best ""
   foreach candidate $ranked {
-    lassign $candidate net distance driver_x driver_y
+    lassign $candidate net distance x y
     $input disconnect
     $input connect $net
-    foreach share {0.0 0.5} {
-      set x [expr {round($driver_x + $share * ($gate_x - $driver_x))}]
-      set y [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+    $buffer setLocation $x $y
+    set best [choose $best [macro_arrival $pattern] $target $candidate]
+  }
+
+  # A tap that is still late hangs on a net far from the gate and drives a long wire. Its buffer is
+  # then also tried halfway, where it splits that wire. Taps that are not late stay beside the
+  # driver, because a buffer halfway puts that wire on the tree net instead.
+  if {[lindex $best 1] > $target + $sram_offset_tolerance} {
+    foreach candidate $ranked {
+      lassign $candidate net distance driver_x driver_y
+      $input disconnect
+      $input connect $net
+      set x [expr {round(($driver_x + $gate_x) / 2.0)}]
+      set y [expr {round(($driver_y + $gate_y) / 2.0)}]
       $buffer setLocation $x $y
       set best [choose $best [macro_arrival $pattern] $target [list $net $distance $x $y]]
     }

@@ -57,7 +57,7 @@ trim_sram_taps $reports/7_sram_trim.txt
 # Sign-off's extraction read slews up to 8% above ours on long hold-buffer nets, so slews
 # are repaired to a margin under the Liberty limit first.
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design_with_scan_enable -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Timing repair only where a check fails, since hold repair with its margin pads hundreds of
 # endpoints that already pass and would reroute a thousand nets.

@@ -42,10 +42,11 @@ if {[setting_from_env PLACE_STOP ""] eq "global"} {
 buffer_ports -inputs -outputs
 
 # scan_en is held at 0 in the functional constraints, so buffer_ports leaves it out. It gets its
-# port buffer here, and three delay cells behind it. The shift mode times it against both clocks,
+# port buffer here, and five delay cells behind it. The shift mode times it against both clocks,
 # and the core_clk registers are clocked up to about 120 ps after the pclk registers at FF, so the
-# enable must stay that much longer than its pclk reference alone would need.
-set scan_enable_delay_cells [lrepeat 3 HB4xp67_ASAP7_75t_L]
+# enable must stay that much longer than its pclk reference alone would need. Three cells left
+# -7.8 to +75 ps at FF, depending on the tree, so two more give margin.
+set scan_enable_delay_cells [lrepeat 5 HB4xp67_ASAP7_75t_L]
 foreach cell $scan_enable_delay_cells {
   insert_buffer -net scan_en -buffer_cell $cell -buffer_name scan_en_delay
 }
@@ -53,7 +54,7 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_p
 
 # Repair at the slow corner
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -141,6 +141,14 @@ set m2_end_cap 0.007
 
 # placement
 set place_density 0.62
+
+# The functional constraints hold scan_en at 0, so the timer gives its tree no slew and repair
+# would leave it unbuffered for the shift mode, where it switches. Electrical repair lifts the case.
+proc repair_design_with_scan_enable {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
 set region_density_limit [setting_from_env REGION_DENSITY_LIMIT 0.80]
 
 # spare cells
