@@ -71,3 +71,25 @@ the runs above.
        a scan flop inside chain 2; a netlist copy with the same chain
      - spares 0.64% and banks 0.0%; front end 0.0%; ``eco_nand2`` acts as a spare; 428 of 429 under
        dont_touch; 4 wrong pins; ``chained 1`` and ``chain 2: takes the spare flop``, exit 1
+
+Release 1.3 added these. Two of the bad inputs were layouts of the 1.3 work itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - ``scan_en`` in the shift mode (``make scan-enable``)
+     - the baseline layout at 1,000 ps, without the delay cells, under the new shift constraints
+     - ``FAIL worst scan_en slack -46.0 ps`` at FF, exit 1; and on a later layout whose tree had
+       slowed, ``FAIL worst scan_en slack -7.8 ps``
+   * - timing models of both modes (``make views-compare``)
+     - the functional SS model copied over the shift SS model; 5 ps added to the ``scan_out[0]``
+       delay tables of the shift FF model; the functional FF model removed
+     - the ``scan_en`` rows read ``INF`` and FAIL; rows off by -5.25 and +4.98 ps and FAIL; ``func
+       ff has no figures``, each exit 1
+   * - SRAM offsets in the clock script (``make clock-report``)
+     - the first 1.3 layout, whose two level-2 way-1 walk-cache taps stayed late
+     - ``FAIL worst SRAM offset error 17.9 ps against -50 ps``, exit 1

@@ -238,6 +238,77 @@ that sign-off judges.
      - 0
      - 8,440
      - `Release 1.2 rebuild <17_release_1_2_rebuild.rst>`_
+   * - 1.2 design at 1,000 ps, baseline
+     - bac25f0
+     - GDS, sign-off slack check
+     - -76.1
+     - -3,233
+     - +2.1
+     - 0
+     - not run
+     - 8,715 (flow)
+     - `Baseline at 1,000 ps <18_baseline_1_0_ghz.rst>`_
+   * - ``scan_en`` constraints on the baseline layout
+     - 7c974a3
+     - sign-off slack, electrical, sdc and constraint checks
+     - -23.3 (func), hold -47.9 (shift)
+     - -242.9
+     - -47.9
+     - 0
+     - not run
+     - 8,715 (flow)
+     - `scan_en in the shift mode <19_scan_enable_shift.rst>`_
+   * - trial with the ``scan_en`` delay and the two RTL fixes
+     - e1720df (trial 2)
+     - GDS, sign-off timing and power checks
+     - +31.9
+     - 0
+     - +6.5
+     - 0
+     - not run
+     - 8,606 (flow)
+     - `scan_en in the shift mode <19_scan_enable_shift.rst>`_, `Merge and wakeup at 1,000 ps
+       <20_merge_wakeup_1_0_ghz.rst>`_
+   * - 1.3 layouts, tap placement
+     - 3cdeb50, 3292893, 7b9983a
+     - GDS and own clock script
+     - +11.3 to +41.0 (flow)
+     - 0
+     - +3.2 to +5.0 (flow)
+     - 0
+     - 0 (router)
+     - 8,542 to 8,616 (flow)
+     - `Release 1.3 clock tree <21_clock_tree_1_3.rst>`_
+   * - release 1.3 sign-off, attempt 1
+     - 7b9983a
+     - SIGNOFF FAIL, netlist runs of ``test=parity`` not yet pending
+     - +38.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,304
+     - `Release 1.3 sign-off <22_release_1_3_signoff.rst>`_
+   * - release 1.3 sign-off, attempt 2, recorded
+     - 7b9983a, pending rows of 6743edd
+     - SIGNOFF OPEN, 24 passed, bench rows pending
+     - +38.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,304
+     - `Release 1.3 sign-off <22_release_1_3_signoff.rst>`_
+   * - release 1.3 layout at 1,111 ps
+     - 7b9983a
+     - timing only, SS and FF
+     - +152.0
+     - 0
+     - +3.6 (own)
+     - 0
+     - 0
+     - 8,304
+     - `The 1.3 layout at 1,111 ps <23_layout_at_1111_ps.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.

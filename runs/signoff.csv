@@ -3,19 +3,19 @@ stlb,bench_collide_lookups_per_kcycle,1000
 stlb,bench_hit_latency_cycles,4
 stlb,bench_spread_lookups_per_kcycle,2000
 stlb,bench_walks_in_flight_pct,100
-stlb,cell_area_um2,8439.5
+stlb,cell_area_um2,8304.29
 stlb,core_area_um2,43848.2
 stlb,die_area_um2,45785.4
-stlb,excepted_endpoints,328
+stlb,excepted_endpoints,204
 stlb,exceptions,5
-stlb,hold_slack_ns,0.004988
-stlb,max_delays_ns,1.111
-stlb,period_ns,1.111
-stlb,power_mw,89.1888
-stlb,setup_slack_ns,0.03504
-stlb,synth_cells,43329
-stlb,timed_endpoints,48956
-stlb,wire_length_um,593451
+stlb,hold_slack_ns,0.002888
+stlb,max_delays_ns,1
+stlb,period_ns,1
+stlb,power_mw,91.7216
+stlb,setup_slack_ns,0.038676
+stlb,synth_cells,43314
+stlb,timed_endpoints,50177
+stlb,wire_length_um,594172
 stlb_eco,bench_collide_lookups_per_kcycle,1000
 stlb_eco,bench_hit_latency_cycles,4
 stlb_eco,bench_spread_lookups_per_kcycle,2000
