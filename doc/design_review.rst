@@ -7,7 +7,9 @@ part in it. Rows R1 to R12 are the findings of that review (*Seaside-STLB plan r
 to S5 come from a second reading of the plan and the requirements, in which nothing was run.
 Rows M1 and M2 are the two faults that the protocol models found afterwards. Rows R13 to R16 are
 the findings of a review of the release 1.2 respin against the requirements, the plan and the
-design as built, by a reviewer who had no part in it (*Release 1.2 respin* of the plan review). Each fix is part of
+design as built, by a reviewer who had no part in it (*Release 1.2 respin* of the plan review).
+Rows R17 to R20 are the findings of the same kind of review of the release 1.3 speed grade
+(*Release 1.3 speed grade* of the plan review). Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -207,6 +209,46 @@ model properties by name.
      - Wording fixed in the plan, and the integration notes list each view that the chip takes
        anew.
      - *Release 1.2* in the integration notes.
+   * - R17
+     - The shift mode times ``scan_en`` at its 5 ns budget against core_clk, but it also reaches
+       about 60 chain-7 pclk flops and the test enables of the two APB gates. Under the 1,000 ps
+       crossing bound with ``-ignore_clock_latency`` those paths read about -4.15 ns, and the
+       crossing's hold cut leaves ``scan_en``'s hold into pclk checked in no mode.
+     - high
+     - ``scan_en`` is referenced to both clocks in the shift mode, with setup and hold at its 5 ns
+       budget. The crossing bound and its hold cut start at the crossing registers, not at the
+       clocks. No false path names ``scan_en``. Its port buffer is followed by three delay cells,
+       because the pclk reference otherwise missed hold into the core_clk registers by up to
+       47.9 ps at FF.
+     - ``scripts/scan_enable.tcl`` at SS and FF in the own checks, and sign-off's shift-mode slack
+       (*scan_en in the shift mode*, *Release 1.3 sign-off*).
+   * - R18
+     - A stage added between select and resolve leaves the MSHR bypass window, the free condition
+       and the parked-entry reservation a cycle short, so R1 and R8 come back.
+     - high
+     - No stage was added. The two failing selects were fixed inside their cycle (the replay
+       register reads its translation behind it, and the head pick moves the flush compare after
+       the age matrix), so the windows and the hit latency of 4 cycles are unchanged and the
+       pipeline model did not need a new run.
+     - the bench's ``+test=miss_merge`` and ``+test=replay_order`` and the assertion
+       ``a_one_fillable_mshr_per_page`` in every run (*Merge and wakeup at 1,000 ps*).
+   * - R19
+     - The plan gave the read stage 640 ps by spending the SRAM clock offset and counted 100 to
+       150 ps from SLVT. The table gives about 600 ps, SLVT gains about 15% of cell delay, and a
+       larger offset is capped by the gate enables.
+     - medium
+     - The read stage is budgeted at about 600 ps with the 50 ps offset in reserve. The read-stage
+       and enable slacks were reported in the baseline before any fix, and the offset stays at
+       50 ps.
+     - *Baseline at 1,000 ps* (read stage +33.6 ps routed, +25.5 ps with ideal clocks; enables
+       +28.4 ps or more) and the final figures in *Release 1.3 sign-off*.
+   * - R20
+     - The hand-off models came from the functional SDC only, which holds ``scan_en`` at 0, so the
+       chip's shift timing would check ``scan_en`` into none of the 96 instances.
+     - medium
+     - SS and FF models of both modes are handed off, and the views check compares the port
+       slacks of each model with the block.
+     - ``make views views-check views-compare`` on the 1.3 layout (*Release 1.3 sign-off*).
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

@@ -8,8 +8,9 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.2 is a respin with the same abstract, and what it changes for the chip is in `Release
-1.2`_ below. Unless a row says otherwise, the figures of the other sections come from the layout
+Release 1.3 is the 1.0 GHz grade of the block on the layout of release 1.2, with the same
+abstract, and what it changes for the chip is in `Release 1.3`_ below. Release 1.2 is a respin
+with the same abstract, and what it changes for the chip is in `Release 1.2`_ below. Unless a row says otherwise, the figures of the other sections come from the layout
 of release 1.0, built from
 synthesis at commit 584a715 and signed off whole in attempt 2 of `Closure on the product grid
 <../runs/08_closure.rst>`_. Figures marked "views report" were read back from the views of that
@@ -399,8 +400,9 @@ views-report`` writes ``build/stlb/reports/views_report.txt``. ``make signoff`` 
    * - ``stlb.lef``
      - abstract, outline, pins and obstructions
      - ``flow/views.tcl``, SS session
-   * - ``stlb_ss.lib``, ``stlb_ff.lib``
-     - timing models, one session a corner, with the mean register arrival in the comment
+   * - ``stlb_func_ss.lib``, ``stlb_func_ff.lib``, ``stlb_shift_ss.lib``, ``stlb_shift_ff.lib``
+     - timing models of each mode, one session a mode and corner, with the mean register arrival
+       in the comment (``stlb_ss.lib`` and ``stlb_ff.lib``, functional only, up to release 1.2)
      - ``flow/views.tcl``
    * - ``stlb_func.sdc``, ``stlb_shift.sdc``
      - stand-alone constraints of each mode, sourcing nothing
@@ -455,6 +457,99 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.3
+===========
+
+Release 1.3 is the block's 1.0 GHz grade. The chip clocks ``core_clk`` at 1,000 ps, and the
+900 MHz part uses the same block at 1,111 ps without any change (see *One layout for both grades*
+in the specification). Its function is that of 1.2, with the hit in 4 cycles. The port budgets
+are the same absolute times as before (445 ps in and 500 ps out on the lookup ports, 555 ps on
+flush, invalidation and context, 610 ps on AXI, 5 ns on APB and in the shift mode), so the
+neighbours keep their time. The chip takes a new netlist, SPEF, GDS and four timing models, and its
+floorplan, abstract and power grid stay as they are. The figures below come from the whole
+sign-off of the 1.3 layout (*Release 1.3 sign-off* in the runs, commit 7b9983a) and from ``make
+views``, ``make views-check``, ``make views-compare`` and ``make views-report`` on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - File
+     - Changed
+     - Why
+   * - ``stlb.lef``
+     - no, byte-identical
+     - Outline, pins, supply straps and obstructions are those of 1.0 and 1.2. The 1.3 abstract
+       equals the one that a clone of release 1.0 writes.
+   * - ``final.gds``, ``final.v``, ``final.spef``
+     - yes
+     - New synthesis at 1,000 ps, placement, clock tree and routing inside the same outline.
+   * - ``stlb_func_ss.lib``, ``stlb_func_ff.lib``
+     - yes, and renamed from ``stlb_ss.lib`` and ``stlb_ff.lib``
+     - The functional models at 1,000 ps. The functional mode holds ``scan_en`` at 0, so these
+       models have no ``scan_en`` arcs.
+   * - ``stlb_shift_ss.lib``, ``stlb_shift_ff.lib``
+     - new
+     - The shift mode's models at 10 ns, with ``scan_en``'s setup and hold to both clocks. Time
+       the chip's shift mode on these, so that ``scan_en`` is checked into every instance.
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``
+     - yes
+     - core_clk at 1,000 ps, ``scan_en`` held at 0 in func and referenced to both clocks in shift,
+       and the crossing bound of 1,000 ps from the 80 crossing registers, named in the file.
+
+The tree is of the same kind as in 1.2, so a chip that balanced 1.2 sees nearly the same latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (ps)
+     - 1.2 SS
+     - 1.3 SS
+     - 1.2 FF
+     - 1.3 FF
+   * - ``core_clk`` insertion delay, every sink (own clock script)
+     - 260.5
+     - 258.7
+     - 175.2
+     - 173.6
+   * - ``core_clk`` skew over the flops (own clock script)
+     - 26.0
+     - 23.6
+     - 23.3
+     - 25.7
+   * - ``core_clk`` mean register arrival behind the pin (views report)
+     - 205.4
+     - 208.1
+     - 140.6
+     - 142.6
+   * - ``core_clk`` latency in the model, min and max (views report)
+     - 149.6, 234.6
+     - 154.1, 236.8
+     - 93.7, 167.8
+     - 96.3, 167.6
+   * - ``pclk`` mean register arrival behind the pin (views report)
+     - 42.8
+     - 43.6
+     - 29.2
+     - 29.6
+
+Sign-off's clock latency is 228.9 ps with 25.2 ps of skew, 15.6 ps of port skew and a 32.4 ps
+clock slew (228, 26, 15 and 32 in 1.2). In the shift mode ``scan_en`` may change right after
+either clock's edge within its 5 ns budget. Inside the block it has +3,003.4 ps of setup and
++151.5 ps of hold into the core_clk registers at SS, +49.0 ps of hold at FF, and +940.6 and
++477.9 ps of hold into the pclk registers at SS and FF (``make scan-enable``).
+
+The power at TT on the workload is 91.7 mW, an estimate (89.2 mW in 1.2), because the Liberty's
+power per cycle rises with the clock while the macro allowance does not. The block's own static
+drop is 1.74% (12.2 mV), against 1.31% in 1.2, so the chip may take 1.26% of the 3% budget, with
+the straps fed along their length as before.
+
+Read back on the 1.3 netlist and SPEF, the SDCs give the worst slacks of the source constraints
+within 0.39 ps and every port slack within 0.82 ps in both modes, and each of the four models
+stays within 2 ps of the block at its ports (lookup port 0 in func, ``scan_en`` and
+``scan_out[0]`` in shift).
 
 Release 1.2
 ===========

@@ -123,7 +123,10 @@ Assignment
 ----------
 
 Assignment is decided by state, not by an event. Every cycle, the parked-load buffer picks the
-oldest unassigned entry into a head register. In the next cycle the head runs a merge compare
+oldest unassigned entry into a head register. A flush drops its ID and every younger one, so
+when it drops the oldest unassigned entry it drops them all. The pick is therefore made without
+the flush compare, and cleared afterwards if the flush drops it, which keeps the compare of 32
+entries off the age matrix. In the next cycle the head runs a merge compare
 of its own against every busy MSHR that is not no-fill. It joins a match if there is one,
 otherwise it takes the lowest free MSHR, and otherwise it stays in the head register and tries
 again in the following cycle. The compare runs whenever an unassigned entry exists, whether or
@@ -156,7 +159,9 @@ counts as written.
 
 The loads parked on a finished walk replay with its result, one per cycle for the whole block,
 oldest first among all loads whose walk is done. The MSHR file picks the replay one cycle ahead
-into a replay register, whose output is the replay at the select stage. A replay whose ID a
+into a replay register, whose output is the replay at the select stage. The register holds the
+load's port, ID and MSHR number, and the result is read from that MSHR behind the register. The
+MSHR cannot free while the replay is held (the last condition below), so the result stays. A replay whose ID a
 flush names in that cycle is dropped there. A lookup that meets a finished MSHR at the resolve
 stage takes the held result as its response.
 
@@ -522,8 +527,14 @@ Clocks and modes
 ================
 
 ``core_clk`` serves everything except the APB bus side, which runs on ``pclk``. The two are
-asynchronous. The modes are ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en``
-high.
+asynchronous. From release 1.3 core_clk runs at 1,000 ps, the 1.0 GHz grade, and the same layout
+serves the 900 MHz part (see `One layout for both grades`_).
+
+The modes are ``func`` and ``shift``. The mission has no at-speed capture, because the tester
+shifts and captures at 100 MHz, so ``func`` holds ``scan_en`` at 0. In ``shift`` both clocks run at
+10 ns and ``scan_en`` switches. It is timed there at its 5 ns budget against both clocks, since it
+reaches the core_clk flops and gates (chains 0 to 6, the register and SRAM gates) as well as the
+pclk flops and gates (chain 7, the APB gates).
 
 Clock tree
 ----------
@@ -576,7 +587,10 @@ is built. Once the register tree stands, each gate is tapped through a buffer fr
 that switches early enough, that is, at least 45, 75 or 105 ps before the macro's aim. Of those,
 the four nearest the gate at each of the three rooms are tried, with the buffer beside the net's
 driver so that the tree sees only its input, and the one whose macro arrival comes nearest the
-aim is kept. The aim is the mean arrival at the registers that drive the macro's address, less
+aim is kept. A tap that is still later than the tolerance hangs on a net far from its gate, and
+its buffer is then also tried halfway to the gate, where it splits the long wire. Only such taps
+are tried there, because a buffer halfway puts its wire on the tree net, which was the cause of
+the 1.0 tree's delay (*Release 1.3 clock tree* in the runs). The aim is the mean arrival at the registers that drive the macro's address, less
 50 ps, measured at the macro pin, so the gate's clock pin sees the edge earlier still, by the
 gate's delay (about 80 to 100 ps early at SS).
 
@@ -665,6 +679,11 @@ location after the first global placement and end near the south pins. No chain 
 stage of a synchronizer. While ``scan_en`` is high the SRAM enables are forced off, so shifting
 neither writes nor reads a macro.
 
+In the shift mode the pclk registers are clocked up to about 120 ps before the core_clk ones at
+FF, and ``scan_en`` may change just after either edge. Its port buffer is therefore followed by
+three delay cells (about 35 ps each at FF) ahead of its buffer tree, which keep it stable past the
+later edge at every core_clk scan enable. Setup has the whole 5 ns budget to spend.
+
 Crossings
 ---------
 
@@ -673,7 +692,10 @@ acknowledge and ``core_ready`` each pass a two-flop synchronizer (``stlb_sync``)
 synchronously from the registered reset of its own clock. The address, write data and read data
 cross only while the synchronized request or acknowledge holds them, and they are loaded two
 synchronizer edges after it rises, so they have settled for more than a period when sampled.
-Every crossing path is bounded at one core_clk period (1.111 ns).
+Every crossing path is bounded at one core_clk period (1,000 ps from release 1.3). The bound
+starts at the registers that launch the crossings, which are the only register paths between
+the clocks, and not at the clocks. In the shift mode ``scan_en`` therefore keeps its own 5 ns
+budget and its hold check into the pclk domain.
 
 .. list-table::
    :header-rows: 1
@@ -739,8 +761,8 @@ Clock budget
 Read stage at SS
 ----------------
 
-Every stage has about 1,000 ps of logic at SS (0.63 V, 100 C). The read stage is the tightest,
-and we budget it as follows.
+Every stage has about 900 ps of logic at SS (0.63 V, 100 C) at the 1,000 ps of release 1.3. The
+read stage is the tightest, and we budget it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +771,7 @@ and we budget it as follows.
    * - Item
      - ps
    * - period
-     - 1,111
+     - 1,000
    * - setup uncertainty
      - -35
    * - skew allowance (aim)
@@ -758,10 +780,10 @@ and we budget it as follows.
      - -25
    * - SRAM clock to output, 218 ps with the 10% derate
      - -240
-   * - 5% late derate on about 940 ps of path
-     - -47
+   * - 5% late derate on about 840 ps of path
+     - -42
    * - left for wire, way compare, parity and hit select
-     - about 700
+     - about 600
 
 The 50 ps SRAM clock offset is kept as reserve and is not counted above. The way compare and the
 parity check reduce in parallel at each macro, and the hit select is an AND-OR, so only about
@@ -784,30 +806,32 @@ budget is therefore the tightest of the stage.
    * - Item
      - ps
    * - period
-     - 1,111
+     - 1,000
    * - setup uncertainty
      - -35
    * - gate clock early against the registers (offset and gate delay)
      - -110
    * - gate enable setup at SS (estimate from the kit's view)
      - -67
-   * - 5% late derate on about 900 ps of path
-     - -45
+   * - 5% late derate on about 790 ps of path
+     - -40
    * - left for the select logic, the enable and its wire
-     - about 850
+     - about 750
 
-The select logic needs much less. The first placement with the gates reported 157 ps or more of
-slack on every register path to a gate enable, with the gate's clock taken 106 ps early, and the
-final layout 144.9 ps or more with the tree in place (*First placement with SRAM clock gates* and
-*Release 1.2 sign-off* in the runs). The worst enable path comes from ``scan_en``, whose
-functional input budget of 555 ps leaves 42.4 ps at SS.
+The select logic needs much less. In release 1.2 the final layout had 144.9 ps or more on every
+register path to a gate enable at 1,111 ps (*Release 1.2 sign-off* in the runs). At 1,000 ps the
+1.2 layout kept 28.4 ps or more (*Baseline at 1,000 ps*), and the 1.3 layout has 74.5 ps or more
+at placement, with the gate's clock taken 106 ps early, and 76.0 ps or more on the final layout.
+So the enables stay in the select stage. ``scan_en`` no longer reaches them in the functional
+mode, because that mode holds it at 0.
 
 Timing at sign-off
 ------------------
 
-The whole sign-off of the release 1.2 layout (commit e4b22bb, attempt 2 of *Release 1.2 sign-off*)
-timed it with extracted parasitics, in both modes at SS, TT and FF. Every timing check passed,
-and the worst slacks are these. The 1.0 figures are those of the closure layout (commit 584a715).
+The whole sign-off of the release 1.3 layout (commit 7b9983a, *Release 1.3 sign-off*) timed it
+with extracted parasitics at 1,000 ps, in both modes at SS, TT and FF. Every timing check passed,
+and the worst slacks are these beside those of 1.2 at 1,111 ps (commit e4b22bb) and of the 1.0
+closure layout (commit 584a715).
 
 .. list-table::
    :header-rows: 1
@@ -818,30 +842,44 @@ and the worst slacks are these. The 1.0 figures are those of the closure layout 
      - Corner
      - 1.0 (ps)
      - 1.2 (ps)
-     - Worst path in 1.2
+     - 1.3 (ps)
    * - setup
      - func
      - SS
      - +35.9
      - +35.0
-     - ``scan_en`` to the clock gate enable of bank 1 way 0
+     - +38.7
    * - hold
      - func
      - FF
      - +6.3
      - +5.0
-     - a parked-load entry to the scan input of the next
+     - +2.9
    * - setup
      - shift
      - SS
      - +912
      - +943
-     - response error into ``pslverr``
+     - +820.5
 
-In 1.0 the worst functional path was the flush compare against the parked loads. In 1.2 it is
-``scan_en`` into an SRAM gate's enable, which the gate latches at its early clock. The select
-stage's register paths to the gate enables have 144.9 ps or more at SS. Paths through the macros
-are estimates, because the SRAM timing views are typical only.
+In 1.0 the worst functional path was the flush compare against the parked loads, and in 1.2
+``scan_en`` into an SRAM gate's enable. In 1.3 ``scan_en`` is held at 0 in the functional mode,
+and the worst path is the invalidation request from its pin into the invalidation unit. The
+worst hold path in both modes is a scan path from a response register into a parked-load entry,
+at FF. Paths
+through the macros are estimates, because the SRAM timing views are typical only.
+
+One layout for both grades
+--------------------------
+
+The 900 MHz part uses the layout of the 1.0 GHz grade. Its functional constraints differ only in
+the period and the crossing bound, 1,111 ps for both. The corners, derates, uncertainty, clock
+tree and port budgets stay, and the budgets are absolute times that the neighbours and the wires
+across the core keep at either grade. So every register path and every port path inside the
+block gains the 111 ps of the period, hold does not depend on the period, and the shift mode runs
+at 10 ns in both. A layout that closes at 1,000 ps therefore closes at 1,111 ps with 111 ps more
+setup slack. The final 1.3 layout timed at 1,111 ps gives +152.0 ps of setup at SS against
++41.0 ps at 1,000 ps, with hold unchanged (*The 1.3 layout at 1,111 ps* in the runs).
 
 Sizing
 ======
@@ -1378,6 +1416,39 @@ tree drew 3.0 mW, 1.1 mW more than in 1.0 and 0.8 mW above its allowance, becaus
 has 601 buffers in clusters of 32 where 1.0 had 492 in clusters of 64, with the SRAM taps on
 top. The logic drew 5.4 mW as before.
 
+Release 1.3 runs the same workload at 1,000 ps. The workload is counted in cycles, so every
+access and every toggle stays, and the Liberty's dynamic power rises by 1,111/1,000, about 11%.
+The macro allowance of the specification (64 mW) and the leakage (2.67 mW at TT, measured on the
+1.2 layout by sign-off's power check) do not depend on the clock. From the 1.2 sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - 1.2 measured (mW)
+     - 1.3 expected (mW)
+   * - macro allowance
+     - 64.0
+     - 64.0
+   * - macros' Liberty power
+     - 16.8
+     - 18.7
+   * - clock tree, flops and other logic, less leakage
+     - 5.7
+     - 6.3
+   * - leakage
+     - 2.7
+     - 2.7
+   * - total
+     - 89.2
+     - 91.7
+
+Timing repair added no SLVT cell, so the leakage stays. With the margin of 1.2 mW of release 1.2
+(another random stream, the tree and its taps, the logic after a new placement), the
+configuration of the block holds ``power_mw`` to 93 mW, under the 100 mW of the 1.3 plan. The
+figure stays an estimate, because the macro views are typical only.
+
 Strap width and pitch
 ---------------------
 
@@ -1795,3 +1866,26 @@ tree the margin that 1.0 lacked. The function at the ports and registers is that
 Outline, pins, macro places and orientations, power grid and spare islands are those of 1.0, so
 the abstract is unchanged. The chip takes the new netlist, SPEF, GDS and timing models.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.0 GHz speed grade, on the layout of release 1.2: the same outline, pins,
+macro places and orientations, grid and 480 spare cells, so the abstract is unchanged and the
+900 MHz part uses the same layout (see `One layout for both grades`_). The function at the ports
+and registers is that of 1.2, and so is the hit latency of 4 cycles.
+
+* core_clk runs at 1,000 ps in the functional mode, and the crossings are bounded at 1,000 ps
+  from their launching registers (see `Crossings`_).
+* The functional mode holds ``scan_en`` at 0, since the mission has no at-speed capture, and the
+  shift mode times it against both clocks at its 5 ns budget (see `Clocks and modes`_ and
+  `Clock gating and scan`_). Three delay cells behind its port buffer hold it past the later
+  clock edge.
+* Two selects of the parked-load buffer were shortened inside their cycle. The replay register
+  reads the translation behind it, and the head pick makes the flush compare after the age matrix
+  (see `Assignment`_ and `Result, replay and free`_). No stage was added, so the ordering windows
+  of the miss path are those of 1.2.
+* The hand-off carries timing models of both modes, because the functional model has no
+  ``scan_en`` arcs.
+* Placement reads the constraints after the scan swap, and places the spare islands after its
+  timing-driven pass, so that their share by region follows the logic.

@@ -2,13 +2,74 @@
 Seaside-STLB releases
 =====================
 
-Release 1.2 is the current release. It is a respin of the block that gates each SRAM's clock
-and builds the clock tree again, with the function of release 1.1 and the abstract of release
-1.0. Its release commit is 927b290, and ``make signoff`` in a clone at that commit rebuilds and signs
-it off (*Release 1.2 rebuild* in the runs). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
+Release 1.3 is the current release. It is the 1.0 GHz speed grade of the block, on the layout of
+release 1.2 with the abstract of release 1.0, and the same layout serves the 900 MHz part.
+``make signoff`` in a clone at its release commit rebuilds and judges it (*Release 1.3 rebuild* in
+the runs). Release 1.2 (commit 927b290) is a respin of the block
+that gates each SRAM's clock and builds the clock tree again, with the function of release 1.1
+(*Release 1.2 rebuild*). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.3
+===========
+
+Release 1.3 closes the block at 1,000 ps (*Revision 1.3* in the specification). The port budgets
+stay in absolute time, so each port path lost 111 ps inside the block, as did every register
+path. The functional mode holds ``scan_en`` at 0 and the shift mode times it against both clocks.
+Two selects of the parked-load buffer were shortened inside their cycle, with no stage added, so
+the hit still takes 4 cycles. Outline, pins, macro places and orientations, power grid and the
+480 spare cells are those of 1.0, and the abstract LEF is byte-identical to that of 1.0. The chip
+takes the new netlist, SPEF, GDS and four timing models, two a mode (*Release 1.3* in the
+integration notes). The hand-off set is that of 1.0 below, with ``stlb_func_ss.lib``,
+``stlb_func_ff.lib``, ``stlb_shift_ss.lib`` and ``stlb_shift_ff.lib`` in place of the two
+functional models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 at 1,000 ps
+     - Release 1.2 at 1,111 ps
+   * - verdict
+     - SIGNOFF OPEN: 24 checks passed, the bench, coverage, mutant and netlist-simulation checks
+       open on the locked bench's ``test=parity`` (attempt 2 of *Release 1.3 sign-off*, commit
+       7b9983a, record written)
+     - SIGNOFF PASS, 28 checks passed
+   * - setup and hold slack
+     - +38.7 ps (func, SS) and +2.9 ps (FF)
+     - +35.0 ps and +5.0 ps
+   * - power at TT on the workload (estimate)
+     - 91.7 mW (goal at most 93 mW)
+     - 89.2 mW
+   * - core_clk insertion and skew at SS (own clock script)
+     - 258.7 ps and 23.6 ps
+     - 260.5 ps and 26.0 ps
+   * - SRAM clock offsets at SS (designed 50 ps early)
+     - 37.8 to 54.4 ps early
+     - 43.7 to 52.8 ps early
+   * - static drop, worst net
+     - 1.74%
+     - 1.31% (VSS)
+   * - SLVT share and leakage at TT
+     - 1.2%, 2.66 mW
+     - 1.3%, 2.67 mW
+   * - cells
+     - 43,314 synthesized
+     - 43,329 synthesized
+   * - bench quality
+     - at 1,111 ps on the 1.3 RTL: 16 runs, 99.65% of lines, 99.50% of branches, 28 of 30 mutants
+     - 12 runs, 99.65% of lines, 99.49% of branches, 28 of 30 mutants
+
+The locked 1.2 bench cannot pass ``test=parity`` at 1,000 ps. Its search for the cycle of
+CLEAR[0] steps the lookups by the clock ratio of 1,111 ps, 9 core_clk cycles to a pclk cycle; at
+1,000 ps the ratio is 10, the clocks stop drifting, and the search never moves. The 1.2 RTL fails
+the same way. The rows stand in ``tb/pending``. The other bench runs pass on the RTL (15 of 16 items) and on
+both netlists (11 of 12 tests each, from three random starts and from all ones). So release 1.3 is not signed off with SIGNOFF PASS, and the bench needs its step taken
+from the measured ratio before it can be. The 900 MHz part on this layout has 111 ps more setup
+slack and the same hold (*The 1.3 layout at 1,111 ps*).
 
 Release 1.2
 ===========
