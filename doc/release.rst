@@ -4,8 +4,8 @@ Seaside-STLB releases
 
 Release 1.3 is the current release. It is the 1.0 GHz speed grade of the block, on the layout of
 release 1.2 with the abstract of release 1.0, and the same layout serves the 900 MHz part.
-``make signoff`` in a clone at its release commit rebuilds and judges it (*Release 1.3 rebuild* in
-the runs). Release 1.2 (commit 927b290) is a respin of the block
+Its release commit is 6ee9825, and ``make signoff`` in a clone at that commit rebuilds and
+judges it (*Release 1.3 rebuild* in the runs). Release 1.2 (commit 927b290) is a respin of the block
 that gates each SRAM's clock and builds the clock tree again, with the function of release 1.1
 (*Release 1.2 rebuild*). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1

@@ -309,6 +309,16 @@ that sign-off judges.
      - 0
      - 8,304
      - `The 1.3 layout at 1,111 ps <23_layout_at_1111_ps.rst>`_
+   * - release 1.3 rebuild, ``make signoff`` in a fresh clone
+     - 6ee9825
+     - SIGNOFF OPEN, 24 passed, record 19 of 19, every own check
+     - +38.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,304
+     - `Release 1.3 rebuild <24_release_1_3_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
