@@ -4,8 +4,8 @@ Release 1.3 rebuild
 ``make signoff`` in a fresh clone of the release commit 6ee9825, with nothing built and eight
 threads, while CI ran in a second fresh clone of the same commit beside it.
 
-It took 35.2 minutes (28.8 for release 1.2, also with CI beside it; the recorded sign-off of the
-same layout took 23.3 of them alone). Every own check passed: layers, the
+It took 35.2 minutes (28.8 for release 1.2, also with CI beside it). In the recorded run the
+sign-off command alone took 23.3 minutes. Every own check passed: layers, the
 clock script at SS, TT and FF (258.7 ps and 23.6 ps at SS, every SRAM offset within 12.2 ps), the
 clock paths, utilization, the floorplan and scan targets, SLVT share, ``scan_en`` in the shift
 mode at SS and FF (+151.5 and +49.0 ps), the scan shift simulation through 8 chains and the X
