@@ -25,6 +25,9 @@ type
   EntryOrNone : 0 .. NUM_PARKED;
   Version : 0 .. 1;
 
+  -- replay register, read stage, resolve stage
+  ReplaySlot : 0 .. 2;
+
   Walk : enum { START, WALKING, WALK_DONE };
   Fill : enum { FILL_WAIT, FILL_RUNNING, FILL_WRITTEN, FILL_NONE };
 
@@ -81,7 +84,7 @@ var
   parked : array [Entry] of ParkedEntry;
   older : array [Entry] of array [Entry] of boolean;
   head : Head;
-  replay : array [0 .. 1] of ReplayStage;
+  replay : array [ReplaySlot] of ReplayStage;
   stlb_valid : array [Page] of boolean;
   stlb_version : array [Page] of Version;
 
@@ -159,7 +162,7 @@ begin
   resolve[b].valid := false;
 end;
 
-procedure clear_replay(s : 0 .. 1);
+procedure clear_replay(s : ReplaySlot);
 begin
   undefine replay[s];
   replay[s].valid := false;
@@ -188,8 +191,9 @@ begin
   end;
   undefine head;
   head.valid := false;
-  clear_replay(0);
-  clear_replay(1);
+  for s : ReplaySlot do
+    clear_replay(s);
+  end;
   inv_state := INV_IDLE;
   remaps := 0;
   invalidations := 0;
@@ -248,6 +252,10 @@ var
   taken : array [Mshr] of boolean;
   ready : array [Entry] of boolean;
   select : EntryOrNone;
+  replay_version : Version;
+  replay_fault : boolean;
+  candidate : array [Entry] of boolean;
+  oldest : EntryOrNone;
   start : MshrOrNone;
   fill_request : MshrOrNone;
   fill_write : MshrOrNone;
@@ -388,9 +396,41 @@ begin
     end;
   end;
 
+  -- head pick without the flush compare
+  for e : Entry do
+    candidate[e] := parked[e].valid & !parked[e].assigned & !(head_live & head.entry = e);
+  end;
+  oldest := NUM_PARKED;
+  for e : Entry do
+    if candidate[e] & !(exists j : Entry do candidate[j] & older[j][e] end) then
+      oldest := e;
+    end;
+  end;
+  -- A flush drops an ID and every younger one, so a dropped oldest entry
+  -- means no candidate is left and the pick is simply cleared.
+  pick := oldest;
+  if oldest != NUM_PARKED then
+    if drop[oldest] then
+      if exists j : Entry do candidate[j] & !drop[j] end then
+        error "flush dropped the oldest unassigned entry but kept a younger one";
+      end;
+      pick := NUM_PARKED;
+    end;
+  end;
+
   -- replay lane end
-  if replay[1].valid & !is_flushed(replay[1].id, flush) then
-    answer(replay[1].id, replay[1].page, replay[1].version, replay[1].fault, flush);
+  if replay[2].valid & !is_flushed(replay[2].id, flush) then
+    answer(replay[2].id, replay[2].page, replay[2].version, replay[2].fault, flush);
+  end;
+
+  -- translation behind the replay register
+  if replay[0].valid then
+    m := replay[0].mshr;
+    if !mshr[m].busy | mshr[m].walk != WALK_DONE then
+      error "replay register names an MSHR without a result";
+    end;
+    replay_version := mshr[m].version;
+    replay_fault := mshr[m].fault;
   end;
 
   -- walk start, lowest index first
@@ -419,7 +459,7 @@ begin
     end;
   end;
 
-  -- free rule, holding the MSHR until its last replay has left the read stage
+  -- free rule, holding the MSHR while the replay register or the read stage names it
   for n : Mshr do
     frees[n] := mshr[n].busy & mshr[n].walk = WALK_DONE
       & (mshr[n].fill = FILL_WRITTEN | mshr[n].fill = FILL_NONE | (mshr[n].fill = FILL_WAIT & mshr[n].nofill))
@@ -427,7 +467,7 @@ begin
       & !(exists b : Page do resolve[b].valid & resolve[b].match[n] end)
       & !(exists b : Page do read_match[b][n] end)
       & head_join != n
-      & !(replay[0].valid & replay[0].mshr = n);
+      & !(exists s : 0 .. 1 do replay[s].valid & replay[s].mshr = n end);
   end;
 
   -- next resolve stage
@@ -522,9 +562,18 @@ begin
   if select != NUM_PARKED then
     k := select;
   end;
+  replay[2] := replay[1];
+  if replay[2].valid & is_flushed(replay[2].id, flush) then
+    clear_replay(2);
+  end;
   replay[1] := replay[0];
-  if replay[1].valid & is_flushed(replay[1].id, flush) then
-    clear_replay(1);
+  if replay[1].valid then
+    if is_flushed(replay[1].id, flush) then
+      clear_replay(1);
+    else
+      replay[1].version := replay_version;
+      replay[1].fault := replay_fault;
+    end;
   end;
   clear_replay(0);
   if select != NUM_PARKED then
@@ -533,8 +582,6 @@ begin
       replay[0].mshr := parked[k].mshr;
       replay[0].id := parked[k].id;
       replay[0].page := parked[k].page;
-      replay[0].version := mshr[parked[k].mshr].version;
-      replay[0].fault := mshr[parked[k].mshr].fault;
     end;
   end;
 
@@ -592,18 +639,7 @@ begin
     end;
   end;
 
-  -- next head: keep a live head that waits, else the oldest other unassigned entry
-  pick := NUM_PARKED;
-  for e : Entry do
-    if parked[e].valid & !parked[e].assigned & !(head_live & head.entry = e) & !drop[e]
-       & (slot[0] != e & slot[1] != e)
-       & !(exists j : Entry do
-             j != e & parked[j].valid & !parked[j].assigned & !(head_live & head.entry = j)
-             & (slot[0] != j & slot[1] != j) & older[j][e]
-           end) then
-      pick := e;
-    end;
-  end;
+  -- next head: keep a live head that waits, else the pick
   undefine next_head;
   next_head.valid := false;
   if head_live & !drop[head.entry] & head_join = NUM_MSHR & head_take = NUM_MSHR then
