@@ -52,9 +52,10 @@ module stlb_tb;
   localparam int GEN_COLLIDE = 3;
 
   // clocks and resets
-  real core_period_ns = 1.111;
+  real core_period_ns;
   real pclk_period_ns = 10.0;
   real pclk_phase_ns = 0.0;
+  bit clocks_set = 1'b0;
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -193,6 +194,7 @@ module stlb_tb;
   string test_name = "random";
   int seed = 1;
   longint watchdog_cycles = 400000;
+  longint watchdog_pclk_cycles = 40000;
 
   // reference model
   page_tables tables;
@@ -206,6 +208,7 @@ module stlb_tb;
   int core_reset_left = CORE_RESET_CYCLES - 1;
   longint core_fell = 0;
   longint core_rose = -1;
+  longint core_rose_pclk = 0;
   int core_resets = 0;
 
   // lookup drivers
@@ -439,24 +442,59 @@ module stlb_tb;
   endfunction
 
   // clocks
+  // Both wait for the start-up block, which reads the periods and draws the pclk phase, because
+  // an initial block that reads them at time 0 may run before they are set.
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 1.111;
-    end
-    if (!$value$plusargs("pclk_ns=%f", pclk_period_ns)) begin
-      pclk_period_ns = 10.0;
-    end
+    wait (clocks_set);
     forever begin
       #(core_period_ns / 2.0) core_clk = ~core_clk;
     end
   end
 
   initial begin
+    wait (clocks_set);
     #(pclk_phase_ns);
     forever begin
       #(pclk_period_ns / 2.0) pclk = ~pclk;
     end
   end
+
+  // measured clocks
+  realtime core_rise_at = -1.0;
+  realtime pclk_rise_at = -1.0;
+  real core_measured_ns = 0.0;
+  real pclk_measured_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_rise_at >= 0.0) begin
+      core_measured_ns = $realtime - core_rise_at;
+    end
+    core_rise_at = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if (pclk_rise_at >= 0.0) begin
+      pclk_measured_ns = $realtime - pclk_rise_at;
+    end
+    pclk_rise_at = $realtime;
+  end
+
+  // core cycles that span the given number of pclk cycles, and the reverse
+  function automatic int core_cycles_of(int pclk_cycles);
+    if (core_measured_ns <= 0.0 || pclk_measured_ns <= 0.0) begin
+      fail("clock ratio asked for before both clocks were measured");
+      return pclk_cycles;
+    end
+    return int'($ceil(real'(pclk_cycles) * pclk_measured_ns / core_measured_ns));
+  endfunction
+
+  function automatic int pclk_cycles_of(int core_cycles);
+    if (core_measured_ns <= 0.0 || pclk_measured_ns <= 0.0) begin
+      fail("clock ratio asked for before both clocks were measured");
+      return core_cycles;
+    end
+    return int'($ceil(real'(core_cycles) * core_measured_ns / pclk_measured_ns));
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // core cycle: outputs are sampled and inputs driven at the falling edge
@@ -473,8 +511,11 @@ module stlb_tb;
       $display("stopping after %0d mismatches", printed_errors + model.errors);
       finish_run();
     end
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: test %s still running", test_name));
+    // Both clocks must pass their limits, so a run that spends its time on APB transfers or on
+    // core traffic trips neither at any clock ratio, while a hang trips both.
+    if (cycle > watchdog_cycles && pcycle > watchdog_pclk_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core and %0d pclk cycles", test_name, cycle,
+                     pcycle));
       finish_run();
     end
     ->cycle_done;
@@ -491,6 +532,7 @@ module stlb_tb;
     end else begin
       if (!core_rst_n) begin
         core_rose = cycle;
+        core_rose_pclk = pcycle;
       end
       core_rst_n = 1'b1;
     end
@@ -955,36 +997,49 @@ module stlb_tb;
 
   // First core_clk rise after the pclk rise that samples the setup phase, and after the one that
   // samples the access phase, as core cycles
+  // A core_clk rise at the same time as the pclk rise does not count, because a core flop there
+  // still samples the old value. Comparing times keeps the result free of the order in which the
+  // two blocks run.
   longint setup_edge = -1;
   longint access_edge = -1;
   bit setup_pending = 1'b0;
   bit access_pending = 1'b0;
   bit access_phase = 1'b0;
+  realtime setup_rise_at = 0.0;
+  realtime access_rise_at = 0.0;
+  realtime setup_edge_at = 0.0;
 
   always @(posedge pclk) begin
     if (psel === 1'b1 && penable !== 1'b1) begin
       setup_pending = 1'b1;
+      setup_rise_at = $realtime;
     end
     if (psel === 1'b1 && penable === 1'b1 && !access_phase) begin
       access_pending = 1'b1;
+      access_rise_at = $realtime;
     end
     access_phase = (psel === 1'b1 && penable === 1'b1);
   end
 
   always @(posedge core_clk) begin
-    if (setup_pending) begin
+    if (setup_pending && $realtime > setup_rise_at) begin
       setup_edge = cycle;
+      setup_edge_at = $realtime;
       setup_pending = 1'b0;
     end
-    if (access_pending) begin
+    if (access_pending && $realtime > access_rise_at) begin
       access_edge = cycle;
       access_pending = 1'b0;
     end
   end
 
+  // pclk cycles for which the last transfer held psel
+  int transfer_cycles = 0;
+
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit error);
     int waits;
+    int wait_limit;
     read_data = '0;
     error = 1'b0;
     @(pclk_done);
@@ -999,6 +1054,9 @@ module stlb_tb;
     @(pclk_done);
     penable = 1'b1;
     waits = 0;
+
+    // The handshake crosses both ways through synchronizers, so the limit counts both clocks.
+    wait_limit = 300 + pclk_cycles_of(300);
     forever begin
       if (apb_in_reset) begin
         error = 1'b1;
@@ -1013,17 +1071,29 @@ module stlb_tb;
         break;
       end
       waits++;
-      if (waits > 300) begin
+      if (waits > wait_limit) begin
         fail($sformatf("APB %s at %03h never completed", write ? "write" : "read", address));
         break;
       end
       @(pclk_done);
     end
     @(pclk_done);
+    transfer_cycles = waits + 2;
     psel = 1'b0;
     penable = 1'b0;
     paddr = 12'($urandom());
   endtask
+
+  // Core cycles from the setup edge to the access edge, by the rule above, from the measured
+  // clocks. Times are compared in whole picoseconds, so that coincident edges do not round
+  // either way.
+  function automatic int access_distance();
+    longint from_ps;
+    longint period_ps;
+    from_ps = longint'((setup_rise_at + pclk_measured_ns - setup_edge_at) * 1000.0);
+    period_ps = longint'(core_measured_ns * 1000.0);
+    return int'(from_ps / period_ps) + 1;
+  endfunction
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] read_data, output bit error);
     apb_access(1'b0, address, '0, read_data, error);
@@ -1311,6 +1381,12 @@ module stlb_tb;
         fail($sformatf("ports not ready %0d cycles after the reset ended", waited));
         finish_run();
       end
+    end
+
+    // An APB access within 3 pclk cycles of the core reset's end may be refused. The clear after
+    // reset outlasts that at the usual ratios, but not with a far faster core_clk.
+    while (pcycle < core_rose_pclk + 4) begin
+      @(pclk_done);
     end
   endtask
 
@@ -2613,12 +2689,109 @@ module stlb_tb;
     end
   endtask
 
+  // One APB transfer with the poisoned pages fired target cycles after its access edge. The
+  // offset counts from the first core_clk rise after the pclk rise of the access phase. The
+  // lookups are planned at the setup edge, one pclk cycle earlier, so the access edge is
+  // predicted from the measured clocks, and the offset is then taken from the edge measured.
+  task automatic transfer_against(input bit write, input bit [11:0] address, input bit [31:0] data,
+                                  input bit [35:0] page0, input bit [35:0] page1, inout int target,
+                                  output bit [31:0] read_data, output int offset, output int span);
+    longint at;
+    int predicted;
+    bit error;
+    read_data = '0;
+    setup_edge = -1;
+    access_edge = -1;
+    fork
+      begin
+        apb_access(write, address, data, read_data, error);
+        if (error) begin
+          fail($sformatf("%s of %03h ended with pslverr", write ? "write" : "read", address));
+        end
+      end
+      begin
+        while (setup_edge < 0) begin
+          @(cycle_done);
+        end
+        predicted = access_distance();
+
+        // A lookup must be planned at least 3 cycles after the setup edge to be presented in time.
+        if (predicted + target < 3) begin
+          target = 3 - predicted;
+        end
+        at = setup_edge + predicted + target;
+        fire(at, page0, page1, 0, '0, 0);
+      end
+    join
+    span = int'(access_edge - setup_edge);
+    offset = int'(at - access_edge);
+    if (span != predicted) begin
+      fail($sformatf("transfer to %03h: access edge %0d cycles after the setup edge, %0d predicted", address, span,
+                     predicted));
+    end
+  endtask
+
+  // A read of PERR_LOG is moved one cycle at a time against one bank's lookup, into an empty
+  // log. A read returns the log as it stood before the cycle in which the read acts, so the first
+  // offset whose error it misses is that cycle. Writes pass the same handshake and act at the
+  // same offset, which pins down the cycle of CLEAR[0] for the search below.
+  task automatic scan_read(output int acting);
+    bit [35:0] page0;
+    parity_log empty;
+    bit [31:0] value;
+    int offset;
+    int target;
+    int span;
+    bit missed[int];
+    bit hit;
+    hit = 1'b0;
+    target = -4;
+    acting = 0;
+    for (int point = 0; point < 30 && !hit; point++) begin
+      clear_log();
+      page0 = lone_page(0);
+      poison(page0);
+      empty = perr.copy();
+      transfer_against(1'b0, REG_PERR_LOG, '0, page0, '0, target, value, offset, span);
+      log_stlb_error(page0);
+      expect_events(1, $sformatf("read of PERR_LOG, offset %0d", offset));
+      expect_log($sformatf("PERR_LOG after a read at offset %0d", offset));
+      if (log_is(value, perr)) begin
+        missed[offset] = 1'b0;
+        target = offset + 1;
+      end else if (log_is(value, empty)) begin
+        missed[offset] = 1'b1;
+        target = offset - 1;
+        hit = missed.exists(offset - 1) && !missed[offset - 1];
+        if (hit) begin
+          acting = offset;
+          $display("read of PERR_LOG: misses lookups from offset %0d, found in %0d tries, access edge %0d cycles after the setup edge",
+                   offset, point + 1, span);
+        end
+      end else begin
+        fail($sformatf("read of PERR_LOG, offset %0d: reads %08h, expected %08h or the empty log", offset, value,
+                       perr.image()));
+        break;
+      end
+
+      // an error launched later may never be seen where an earlier one was missed
+      foreach (missed[k]) begin
+        if ((missed[offset] && k > offset && !missed[k]) || (!missed[offset] && k < offset && missed[k])) begin
+          fail($sformatf("read of PERR_LOG: errors at offsets %0d and %0d went against the order of the read", k,
+                         offset));
+          hit = 1'b1;
+        end
+      end
+    end
+    if (!hit) begin
+      fail("read of PERR_LOG: no offset put the error in the cycle of the read");
+    end
+  endtask
+
   // The STLB lookups are moved one cycle at a time against the APB write of CLEAR[0], with an
-  // error already logged. The offset counts from the first core_clk rise after the pclk rise of
-  // the access phase. The first offset whose errors outlast the clear puts them in its cycle.
-  // The lookups are planned from the setup phase, one pclk cycle earlier, and the two clocks
-  // drift, so an offset is sometimes missed and is then tried again.
-  task automatic scan_clear(bit both);
+  // error already logged. The first offset whose errors outlast the clear puts them in its cycle,
+  // and it must be the offset at which the read above acted.
+  task automatic scan_clear(bit both, int acting);
     bit [35:0] page0;
     bit [35:0] page1;
     bit [35:0] held;
@@ -2626,10 +2799,11 @@ module stlb_tb;
     parity_log lost;
     parity_log same;
     bit [31:0] value;
+    bit [31:0] unused;
     string what;
-    longint at;
     int offset;
     int target;
+    int span;
     bit cleared[int];
     bit hit;
     what = both ? "both banks in the cycle of CLEAR[0]" : "one bank in the cycle of CLEAR[0]";
@@ -2648,21 +2822,7 @@ module stlb_tb;
       send(1, held);
       wait_answered();
       log_stlb_error(held);
-      setup_edge = -1;
-      access_edge = -1;
-
-      // the access phase starts one pclk cycle after the setup phase, about 9 core cycles
-      fork
-        apb_write_ok(REG_CLEAR, 32'h1);
-        begin
-          while (setup_edge < 0) begin
-            @(cycle_done);
-          end
-          at = setup_edge + 9 + target;
-          fire(at, page0, page1, 0, '0, 0);
-        end
-      join
-      offset = int'(at - access_edge);
+      transfer_against(1'b1, REG_CLEAR, 32'h1, page0, page1, target, unused, offset, span);
       bank1 = both ? stlb_error(page1) : no_error;
       lost = perr.copy();
       lost.step(stlb_error(page0), bank1, no_error, 1'b0);
@@ -2681,7 +2841,12 @@ module stlb_tb;
         target = offset - 1;
         hit = cleared.exists(offset - 1) && cleared[offset - 1];
         if (hit) begin
-          $display("%s: lookups at offset %0d", what, offset);
+          $display("%s: lookups at offset %0d, found in %0d tries, access edge %0d cycles after the setup edge",
+                   what, offset, point + 1, span);
+          if (offset != acting) begin
+            fail($sformatf("%s: errors at offset %0d are the first to outlast the clear, but a read acts at offset %0d",
+                           what, offset, acting));
+          end
         end
       end else begin
         fail($sformatf("%s, offset %0d: PERR_LOG reads %08h, expected %08h in the clear cycle or %08h before it",
@@ -2706,6 +2871,7 @@ module stlb_tb;
     bit [35:0] page0;
     bit [35:0] page1;
     bit [35:0] held;
+    int acting;
     l2_settings(8, 8, 100);
     warm_pool(12, 0, 0);
     clear_log(32'h3);
@@ -2743,9 +2909,10 @@ module stlb_tb;
     scan_walk_cache(1'b0);
     scan_walk_cache(1'b1);
 
-    // the cycle of CLEAR[0]
-    scan_clear(1'b0);
-    scan_clear(1'b1);
+    // the cycle of CLEAR[0], placed by the cycle in which a read acts
+    scan_read(acting);
+    scan_clear(1'b0, acting);
+    scan_clear(1'b1, acting);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3050,6 +3217,8 @@ module stlb_tb;
     send(0, page);
     wait_quiet();
     apb_expect(REG_STATUS, 32'h9, 32'hF, "STATUS after a splintered fill");
+    // The read acts within 3 pclk cycles of the scan's start, inside its 256 cycles for any
+    // core_clk up to 80 times faster than pclk.
     invalidate(1'b1, '0, 16'd1, 1'b0);
     while (inv_outstanding == 0) begin
       @(cycle_done);
@@ -3085,6 +3254,7 @@ module stlb_tb;
     bit error;
     bit [35:0] page;
     int reads;
+    int cycles;
     warm_pool(40, 10, 20);
 
     // R5, R10: resets in mid-traffic, with requests offered in every cycle around them
@@ -3120,8 +3290,10 @@ module stlb_tb;
     end
 
     // APB to the core side during its reset ends with pslverr and changes nothing
-    core_reset(400);
-    wait_cycles(20);
+    // The reset lasts 40 pclk cycles, enough for the pclk side to see it and for both refused
+    // transfers, and the transfers start once core_ready has crossed its synchronizer.
+    core_reset(core_cycles_of(40));
+    repeat (3) @(pclk_done);
     apb_write(REG_CTRL, 32'h0, error);
     if (!error) begin
       fail("APB write during core reset ended without pslverr");
@@ -3133,6 +3305,9 @@ module stlb_tb;
     while (!core_rst_n) begin
       @(cycle_done);
     end
+
+    // This read executes within about 4 pclk cycles of the reset's end, inside the 256-cycle
+    // clear for any core_clk up to 60 times faster than pclk.
     apb_read(REG_STATUS, value, error);
     if (!error && !value[2]) begin
       fail($sformatf("STATUS read in the clear after reset gives %08h", value));
@@ -3140,8 +3315,9 @@ module stlb_tb;
     wait_ready();
     apb_expect(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL after core reset");
 
-    // R5: core reset in each pclk cycle of an APB write
-    for (int k = 0; k < 12; k++) begin
+    // R5: core reset in each pclk cycle of an APB write, and a few after it
+    cycles = (transfer_cycles + 5 > 12) ? transfer_cycles + 5 : 12;
+    for (int k = 0; k < cycles; k++) begin
       fork
         begin
           apb_write(REG_CTRL, 32'h1, error);
@@ -3172,13 +3348,15 @@ module stlb_tb;
     bit [31:0] written;
     bit [31:0] previous;
     bit error;
+    int cycles;
     warm_pool(30, 10, 20);
     traffic_for_reset();
     apb_write_ok(REG_CTRL, 32'h3);
     previous = 32'h3;
 
     // R5: presetn alone in each pclk cycle of a transfer, with the core busy
-    for (int k = 0; k < 12; k++) begin
+    cycles = (transfer_cycles + 5 > 12) ? transfer_cycles + 5 : 12;
+    for (int k = 0; k < cycles; k++) begin
       written = (k % 2 == 0) ? 32'h2 : 32'h3;
       apb_hold_in_reset = (k % 3 == 0);
       fork
@@ -3345,7 +3523,20 @@ module stlb_tb;
     pool_bank[0] = new();
     pool_bank[1] = new();
     model.verbose = $test$plusargs("verbose");
-    pclk_phase_ns = real'($urandom_range(0, 999)) / 100.0;
+
+    // clocks
+    // The core_clk period has no default, so that a run can never fall back to an old grade.
+    void'($value$plusargs("pclk_ns=%f", pclk_period_ns));
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("ERROR: no +period_ns given for core_clk");
+      $display("BENCH FAIL");
+      $error("no core_clk period in test %s", test_name);
+      $finish;
+    end
+    pclk_phase_ns = pclk_period_ns * real'($urandom_range(0, 999)) / 1000.0;
+    $display("clocks: core_clk %0.3f ns, pclk %0.3f ns, pclk phase %0.2f ns, seed %0d", core_period_ns,
+             pclk_period_ns, pclk_phase_ns, seed);
+    clocks_set = 1'b1;
 
     // contexts
     root = tables.new_table(4);

@@ -120,7 +120,22 @@ module stlb_xcheck_tb;
   bit core_judged = 1'b0;
   bit apb_judged = 1'b0;
 
-  always #0.5555 core_clk = ~core_clk;
+  // clocks
+  // Every step below counts cycles of its own clock, so any core_clk period serves and the
+  // default only applies where no +period_ns is given.
+  real core_period_ns = 1.0;
+  bit clocks_set = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clocks_set = 1'b1;
+  end
+
+  always begin
+    wait (clocks_set);
+    #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
   always #5.0 pclk = ~pclk;
 
   initial begin
@@ -182,8 +197,9 @@ module stlb_xcheck_tb;
     end
   end
 
+  // Both clocks run well past the last invalidation and six APB reads before the verdict.
   initial begin
-    #1000;
+    wait (cycle >= 900 && pcycle >= 100);
     if (unknown_count == 0) begin
       $display("XCHECK PASS");
     end else begin
