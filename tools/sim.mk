@@ -17,7 +17,7 @@ SIM_CELLS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 xcheck:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/stlb_xcheck_tb.sv > $(SIM_DIR)/xcheck.f
-	$(POPPY) sim -f $(SIM_DIR)/xcheck.f $(SIM_CELLS) --timescale 1ns/1ps --top stlb_xcheck_tb --seed $(SIM_SEED) \
+	$(POPPY) sim -f $(SIM_DIR)/xcheck.f $(SIM_CELLS) --timescale 1ns/1ps --top stlb_xcheck_tb --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
 	  > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
 	tail -5 $(SIM_DIR)/xcheck.log; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_DIR)/xcheck.log
