@@ -9,7 +9,8 @@ Rows M1 and M2 are the two faults that the protocol models found afterwards. Row
 the findings of a review of the release 1.2 respin against the requirements, the plan and the
 design as built, by a reviewer who had no part in it (*Release 1.2 respin* of the plan review).
 Rows R17 to R20 are the findings of the same kind of review of the release 1.3 speed grade
-(*Release 1.3 speed grade* of the plan review). Each fix is part of
+(*Release 1.3 speed grade* of the plan review). Rows R21 and R22 are faults of the testbench that
+the release 1.3 sign-off and the work on its fix brought out. Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -229,9 +230,11 @@ model properties by name.
      - No stage was added. The two failing selects were fixed inside their cycle (the replay
        register reads its translation behind it, and the head pick moves the flush compare after
        the age matrix), so the windows and the hit latency of 4 cycles are unchanged and the
-       pipeline model did not need a new run.
+       pipeline model did not need a new run. It was run again on the 1.3 rules for 1.3.1 and
+       passes.
      - the bench's ``+test=miss_merge`` and ``+test=replay_order`` and the assertion
-       ``a_one_fillable_mshr_per_page`` in every run (*Merge and wakeup at 1,000 ps*).
+       ``a_one_fillable_mshr_per_page`` in every run (*Merge and wakeup at 1,000 ps*), and
+       ``make model`` (*Release 1.3.1 sign-off*).
    * - R19
      - The plan gave the read stage 640 ps by spending the SRAM clock offset and counted 100 to
        150 ps from SLVT. The table gives about 600 ps, SLVT gains about 15% of cell delay, and a
@@ -249,6 +252,26 @@ model properties by name.
      - SS and FF models of both modes are handed off, and the views check compares the port
        slacks of each model with the block.
      - ``make views views-check views-compare`` on the 1.3 layout (*Release 1.3 sign-off*).
+   * - R21
+     - ``+test=parity`` planned its CLEAR[0] lookups 9 core_clk cycles after the setup phase, the
+       clock ratio at 1,111 ps. At 1,000 ps the ratio is 10 and the clocks keep one phase, so the
+       search never moved and the test failed on correct RTL (cycles 23,840 and 42,310). The search
+       also accepted any offset at which the outcome changed, so an RTL that cleared the errors of
+       the clear cycle passed.
+     - high
+     - The access edge is predicted from the measured clocks and checked after each transfer, and
+       the cycle of the clear must be the cycle in which a read of PERR_LOG acts. Every other wait
+       that spans the two clocks follows the measured periods.
+     - ``+test=parity`` at 950, 1,000, 1,111, 1,250 and 1,300 ps, and failing on a planted
+       clear-cycle fault at 1,000 ps; sign-off's bench, coverage, mutant and netlist checks
+       (*Testbench at any clock ratio*, *Release 1.3.1 sign-off*).
+   * - R22
+     - The pclk phase that each seed draws was set after the pclk process had started, so pclk
+       rose at 5 ns in every run and no seed tried another phase.
+     - medium
+     - The clocks start once the phase is drawn, and every log prints it.
+     - the whole bench at 1,000 ps on 11 seeds, phases 0.51 to 9.45 ns, three of them with every
+       pclk edge on a core_clk edge (*Testbench at any clock ratio*).
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

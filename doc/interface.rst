@@ -453,7 +453,9 @@ Accesses
 
 The APB slave runs on ``pclk`` and hands each access to core_clk with a four-phase handshake,
 so ``pready`` stays low for several wait states. The access phase lasts as follows with a 10 ns
-``pclk`` and a 1.111 ns ``core_clk``, and other clock ratios change these figures.
+``pclk`` and a ``core_clk`` of 1.0 or 1.111 ns, and other clock ratios change these figures. A
+read and a write act in the same core_clk cycle of the handshake, and a read returns the
+registers as they stood before that cycle.
 
 .. list-table::
    :header-rows: 1

@@ -511,8 +511,11 @@ The minimum lengths follow from what each reset must clear.
 * The APB side must see the core reset, because an access in flight would otherwise wait for
   an acknowledge that never comes. It learns of the reset from ``core_ready``, a core_clk flop
   that is low for the whole reset and crosses into pclk through a two-flop synchronizer. 32
-  core_clk cycles are 35.6 ns, longer than three pclk periods, so the synchronizer samples the
-  low level cleanly whatever the phase. The APB side then ends the access with ``pslverr`` and
+  core_clk cycles are 32 ns at 1,000 ps (35.6 ns at 1,111 ps), longer than three pclk periods,
+  so the synchronizer samples the low level cleanly whatever the phase. The margin is 2 ns at
+  1,000 ps, and it is gone below 938 ps. The APB request is then low before the core side
+  samples it again, which is why no run can tell a request synchronizer that starts at 0 after
+  the reset from one that starts at 1 (see `Release 1.3.1`_). The APB side then ends the access with ``pslverr`` and
   drops its request. After the reset the request synchronizer on the core side starts at 1,
   and the core side takes a request only once it has seen the request low, so a request left
   high across the reset never executes. 32 cycles also cover every core pipeline (about 6
@@ -1580,7 +1583,8 @@ Runs
      - by ASID and by VA, splintered 2 MB and 1 GB pages, busy walks, back-to-back invalidations,
        and the two cases of `Model results`_
    * - ``+test=parity``
-     - STLB and walk-cache parity errors by injection, the error log and counter
+     - STLB and walk-cache parity errors by injection, the error log and counter, errors in the
+       cycle in which CLEAR[0] acts
    * - ``+test=axi_errors``
      - error responses and faulting PTEs, R beats in any order across IDs
    * - ``+test=apb``
@@ -1596,6 +1600,18 @@ Runs
 
 Every reset run offers handshakes in every cycle around the reset and makes an access in the
 first cycle in which the port is ready again.
+
+Every run needs ``+period_ns`` for core_clk, and the testbench measures both clocks as they run.
+Each seed draws its own pclk phase, which the log prints first. Waits that span an APB transfer,
+the watchdog and the reset lengths counted for the other clock follow the measured periods, so
+the runs hold at any clock ratio. The CLEAR[0] case of ``+test=parity`` works in two searches.
+First a read of PERR_LOG is moved one core cycle at a time against a lookup with a parity error.
+The first offset whose error the read misses is the cycle in which an access acts, counted from
+the first core_clk edge after the pclk edge of the access phase. A read and a write pass the same
+handshake and act at the same offset. Then the lookups are moved against the CLEAR[0] write, and
+the first offset whose errors outlast the clear must be that cycle, with the errors one cycle
+earlier cleared. The lookups are planned at the setup phase, so the access edge is predicted from
+the measured clocks and checked once the transfer has ended.
 
 Workload figures
 ----------------
@@ -1723,7 +1739,8 @@ Model results
 
 Both models have two MSHRs, two pages, two versions of each translation, one page-table write,
 one invalidation, one flush and two load IDs. The pipeline model adds two parked entries, which
-is all that two IDs can fill. The figures are from ``make model`` on four threads.
+is all that two IDs can fill. The figures are from ``make model`` on four threads with rumur
+2025.02.02, on the rules of release 1.3 (see `Release 1.3.1`_).
 
 .. list-table::
    :header-rows: 1
@@ -1735,16 +1752,16 @@ is all that two IDs can fill. The figures are from ``make model`` on four thread
      - Result
    * - message
      - 10,086,878
-     - 148 s
+     - 164 s
      - pass
    * - pipeline
-     - 570,234
-     - 23 s
+     - 708,214
+     - 32 s
      - pass
    * - pipeline, three IDs and three parked entries
-     - 10.3 million (safety)
-     - 163 s (safety)
-     - safety pass, liveness not finished in 5 minutes
+     - 13.1 million (safety)
+     - 210 s (safety)
+     - safety pass, liveness not run (not finished in 5 minutes before 1.3.1)
 
 Every property holds in both committed configurations.
 
@@ -1777,11 +1794,13 @@ Every property holds in both committed configurations.
 
 A flush may also come when nothing waits, so the liveness check cannot hide a stuck load behind a
 flush. The three-ID run is too slow for ``make model``, which uses two IDs, so deadlock freedom
-with three IDs is unchecked. To show that the models can fail, two bugs were seeded in copies
+with three IDs is unchecked. To show that the models can fail, bugs were seeded in copies
 outside the repository. A free rule that ignores a merge on its way fails
 ``mshr_owner_consistent`` in the message model within 6,037 states (review case R1). Without the
 bypass for an MSHR taken by the unassigned head, or for one allocated by the resolve stage, the
-pipeline model fails ``one_fillable_mshr_per_page`` (review case R8).
+pipeline model fails ``one_fillable_mshr_per_page`` (review case R8). When the replay register no
+longer holds its MSHR, the pipeline model of 1.3.1 fails ``no_stale_after_done`` within 11,505
+states (fault 2 below).
 
 The models found two faults in the rules as first written. Both are fixed in the rules above.
 
@@ -1889,3 +1908,29 @@ and registers is that of 1.2, and so is the hit latency of 4 cycles.
   ``scan_en`` arcs.
 * Placement reads the constraints after the scan swap, and places the spare islands after its
   timing-driven pass, so that their share by region follows the logic.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the layout, netlists and RTL of release 1.3, signed off with a corrected
+testbench. Nothing at the ports, in the registers or in the views changes.
+
+* The 1.3 testbench found the cycle of CLEAR[0] by planning its lookups 9 core_clk cycles after
+  the setup phase of the write, the clock ratio at 1,111 ps. At 1,000 ps the ratio is 10, the
+  clocks keep one phase, and the search never moved, so ``+test=parity`` failed on the 1.2 and
+  the 1.3 RTL alike. The search now predicts the access edge from the measured clocks (see
+  `Runs`_).
+* The old search accepted the first offset at which the outcome changed, wherever it lay, so an
+  RTL that also cleared the errors of the clear cycle passed. The cycle of the clear is now tied
+  to the cycle in which a read acts.
+* The pclk phase that each seed draws was set after the pclk process had started, so every run
+  had pclk rising at 5 ns. It now takes effect.
+* The pipeline model follows the 1.3 rules. Its replay register holds the MSHR number, the
+  translation is read from the MSHR in the next cycle, and the MSHR stays busy while the register
+  or the read stage names it. The head is picked without the flush and loaded empty when the
+  flush drops the picked entry.
+* Two mutants survive at 1,000 ps as at 1,111 ps, and neither can show at the ports. An inverted
+  clock on the walk-cache fill gate loads the fill registers half a cycle early with the same
+  values, while the fill is still idle and no enabled macro reads them. A request synchronizer
+  whose first stage resets to 0 differs only while a request is still high when the core side
+  leaves reset, which the minimum reset length excludes above 938 ps (see `Reset`_).
