@@ -319,6 +319,26 @@ that sign-off judges.
      - 0
      - 8,304
      - `Release 1.3 rebuild <24_release_1_3_rebuild.rst>`_
+   * - testbench at any clock ratio, sign-off's function checks at 1,000 ps
+     - db15c39
+     - bench 16 of 16, coverage, mutants 28 of 30, netlist runs 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Testbench at any clock ratio <25_testbench_clock_ratio.rst>`_
+   * - release 1.3.1, whole sign-off with the record
+     - fef2209
+     - SIGNOFF PASS, 28 checks passed, every own check
+     - +38.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,304
+     - `Release 1.3.1 sign-off <26_release_1_3_1_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.

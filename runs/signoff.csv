@@ -11,7 +11,7 @@ stlb,exceptions,5
 stlb,hold_slack_ns,0.002888
 stlb,max_delays_ns,1
 stlb,period_ns,1
-stlb,power_mw,91.7216
+stlb,power_mw,91.2919
 stlb,setup_slack_ns,0.038676
 stlb,synth_cells,43314
 stlb,timed_endpoints,50177
