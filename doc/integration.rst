@@ -8,8 +8,10 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.3 is the 1.0 GHz grade of the block on the layout of release 1.2, with the same
-abstract, and what it changes for the chip is in `Release 1.3`_ below. Release 1.2 is a respin
+Release 1.3.1 is the layout of release 1.3 signed off with a corrected testbench, and its views
+are those of 1.3 (`Release 1.3.1`_ below). Release 1.3 is the 1.0 GHz grade of the block on the
+layout of release 1.2, with the same abstract, and what it changes for the chip is in `Release
+1.3`_ below. Release 1.2 is a respin
 with the same abstract, and what it changes for the chip is in `Release 1.2`_ below. Unless a row says otherwise, the figures of the other sections come from the layout
 of release 1.0, built from
 synthesis at commit 584a715 and signed off whole in attempt 2 of `Closure on the product grid
@@ -457,6 +459,16 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 changes nothing that the chip takes. Its RTL, netlists and layout are those of 1.3,
+and only the testbench, the protocol model and the documents changed. ``make views`` on a rebuild
+of the 1.3.1 commit wrote every hand-off file byte for byte as the rebuild of the 1.3 release
+commit did: the abstract LEF, the four timing models, the SDC of each mode, the netlist and the
+SPEF. The GDS differs only in the time stamps of its library and structure headers. A chip that
+has integrated the 1.3 views keeps them, and its sign-off of the block stands as a 1.3.1 sign-off.
 
 Release 1.3
 ===========

@@ -2,15 +2,64 @@
 Seaside-STLB releases
 =====================
 
-Release 1.3 is the current release. It is the 1.0 GHz speed grade of the block, on the layout of
-release 1.2 with the abstract of release 1.0, and the same layout serves the 900 MHz part.
-Its release commit is 6ee9825, and ``make signoff`` in a clone at that commit rebuilds and
-judges it (*Release 1.3 rebuild* in the runs). Release 1.2 (commit 927b290) is a respin of the block
+Release 1.3.1 is the current release and the signed-off 1.0 GHz grade, which serves the 900 MHz
+part too. It is the layout of release 1.3 signed off with a testbench whose parity search follows
+the clock ratio. ``make signoff`` in a clone at its release commit rebuilds and signs it off
+(*Release 1.3.1 rebuild* in the runs, which names the commit). Release 1.3 (commit
+6ee9825) is the 1.0 GHz speed grade of the block, on the layout of release 1.2 with the abstract
+of release 1.0, and ``make signoff`` in a clone at that commit rebuilds and judges it (*Release
+1.3 rebuild*). Release 1.2 (commit 927b290) is a respin of the block
 that gates each SRAM's clock and builds the clock tree again, with the function of release 1.1
 (*Release 1.2 rebuild*). Release 1.1 (commit f5c60c4) is release 1.0 with one functional change
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.3.1
+=============
+
+Release 1.3.1 signs off the 1.3 layout at 1,000 ps. The 1.3 sign-off stayed open on one test of
+the testbench, whose search for the cycle of CLEAR[0] stepped by the clock ratio of 1,111 ps and
+could not move at 1,000 ps. The search now takes its step from the measured clocks and ties the
+cycle of the clear to the cycle in which a read acts, the pclk phase that each seed draws now
+takes effect, and every other wait that spans both clocks follows the measured periods
+(*Testbench at any clock ratio* in the runs). The RTL, the netlists, the layout and every hand-off
+view are those of 1.3, so the chip keeps the 1.3 views (*Release 1.3.1* in the integration notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.3
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed, the rest not applicable (*Release 1.3.1 sign-off*, commit
+       fef2209, record written)
+     - SIGNOFF OPEN on the 1.3 testbench's ``test=parity``
+   * - bench at 1,000 ps
+     - 12 runs pass, and on 11 seeds; ``test=parity`` also at 950, 1,111, 1,250 and 1,300 ps
+     - 11 of 12 runs pass
+   * - coverage and mutants at 1,000 ps
+     - 99.65% of lines, 99.50% of branches, 28 of 30 mutants and 20 of 20 in control
+     - not taken (99.65%, 99.50%, 28 of 30 and 20 of 20 at 1,111 ps)
+   * - netlist simulation
+     - 24 of 24 items (12 runs on each netlist from four start states)
+     - 22 of 24 items
+   * - protocol models on the 1.3 rules
+     - both pass (708,214 and 10,086,878 states)
+     - not run
+   * - setup and hold slack
+     - +38.7 ps (SS) and +2.9 ps (FF)
+     - the same layout and figures
+   * - power at TT on the workload (estimate)
+     - 91.3 mW (goal at most 93 mW)
+     - 91.7 mW, the same layout with the 1.3 testbench's workload run
+
+Open items and limitations are those of 1.3 below, except the testbench. The two surviving
+mutants cannot show at the ports, and the reasons are given cycle by cycle in *Testbench at any
+clock ratio*. One of them rests on 32 core_clk cycles outlasting three pclk periods, which leaves
+2 ns at 1,000 ps and none below 938 ps, so a faster grade needs a longer minimum core reset.
 
 Release 1.3
 ===========
