@@ -3,7 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${CI_CORES:-8}"
+# The function checks build the bench three times (plain, with coverage, with mutants), four
+# cores each, and each build is held up by one large testbench function. Twelve cores let the
+# three builds run together; with eight the coverage build waited for the bench build.
+jobs="${CI_CORES:-12}"
 passed=0
 failed=0
 failures=()
