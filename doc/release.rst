@@ -4,8 +4,8 @@ Seaside-STLB releases
 
 Release 1.3.1 is the current release and the signed-off 1.0 GHz grade, which serves the 900 MHz
 part too. It is the layout of release 1.3 signed off with a testbench whose parity search follows
-the clock ratio. ``make signoff`` in a clone at its release commit rebuilds and signs it off
-(*Release 1.3.1 rebuild* in the runs, which names the commit). Release 1.3 (commit
+the clock ratio. Its release commit is 5dc01a0, and ``make signoff`` in a clone at that commit
+rebuilds and signs it off (*Release 1.3.1 rebuild* in the runs). Release 1.3 (commit
 6ee9825) is the 1.0 GHz speed grade of the block, on the layout of release 1.2 with the abstract
 of release 1.0, and ``make signoff`` in a clone at that commit rebuilds and judges it (*Release
 1.3 rebuild*). Release 1.2 (commit 927b290) is a respin of the block

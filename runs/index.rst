@@ -339,6 +339,16 @@ that sign-off judges.
      - 0
      - 8,304
      - `Release 1.3.1 sign-off <26_release_1_3_1_signoff.rst>`_
+   * - release 1.3.1 rebuild, ``make signoff`` in a fresh clone
+     - 5dc01a0
+     - SIGNOFF PASS, 28 passed, record 19 of 19, every own check
+     - +38.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,304
+     - `Release 1.3.1 rebuild <27_release_1_3_1_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
