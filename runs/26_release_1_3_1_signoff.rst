@@ -87,8 +87,9 @@ Figures
 Every layout figure is unchanged, as the build is the same. Power fell by 0.43 mW, nearly all of
 it in the macros (82.5 to 82.2 mW), on the same netlist and parasitics. The power check takes its
 activity from the bench's workload run, and that run changed with the bench (its pclk phase now
-takes effect), so we take the difference to come from the run's activity. It was not traced
-further. The record replaced ``power_mw`` in ``runs/signoff.csv`` and left the other 16 figures
+takes effect), so we take the difference to come from the run's activity. The power check's
+window of that run is 6,246 ns against 6,277 ns in the 1.3 rebuild's sign-off, with 570.2 against
+575.7 nJ, so the run itself changed; which accesses it lost was not traced. The record replaced ``power_mw`` in ``runs/signoff.csv`` and left the other 16 figures
 as they were.
 
 Not checked
