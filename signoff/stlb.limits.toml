@@ -135,6 +135,5 @@ figure = "bench_hit_latency_cycles"          # longest uncontended hit, request 
 max = 5
 
 [[goal]]
-figure = "die_area_um2"                      # outline fixed at RTL freeze: 152.496 x 300.240 um
-min = 45785
-max = 45786
+figure = "die_area_um2"                      # the smaller outline of release 1.4: 85% of 45,785 um2
+max = 38900
