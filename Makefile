@@ -38,7 +38,7 @@ endef
 	check-layers clock-report clock-path utilization check-floorplan vt-share
 
 floorplan: synth
-	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins_1_0.tcl)
+	$(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl)
 
 pdn: floorplan
 	$(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb flow/pdn.tcl)
@@ -105,9 +105,21 @@ clock-path: final
 	  head -2 $(REPORTS)/clock_path_$$corner.txt 2>/dev/null || { tail -20 $(LOGS)/clock_path_$$corner.log; status=1; }; \
 	done; exit $$status
 
-utilization: place
+# Density by region on the placed and on the final layout, hold buffers included in the latter
+utilization: place final
 	$(PNR_RUN) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1 || { tail -20 $(LOGS)/utilization.log; exit 1; }
 	@cat $(REPORTS)/utilization.txt
+	@cp $(REPORTS)/utilization.txt $(REPORTS)/utilization_4_place.txt
+	UTILIZATION_CHECKPOINT=final $(PNR_RUN) scripts/utilization.tcl > $(LOGS)/utilization_final.log 2>&1 \
+	  || { tail -20 $(LOGS)/utilization_final.log; exit 1; }
+	@cat $(REPORTS)/utilization.txt
+	@cp $(REPORTS)/utilization.txt $(REPORTS)/utilization_final.txt
+
+# The region check seen to fail on a placed layout whose channel 0 is overfilled
+.PHONY: utilization-overfill
+utilization-overfill: place
+	$(PNR_RUN) scripts/overfill_channel.tcl > $(LOGS)/overfill.log 2>&1 || { tail -20 $(LOGS)/overfill.log; exit 1; }
+	@grep -E "moved|overfill|channel 0 south" $(LOGS)/overfill.log
 
 check-floorplan: place-global
 	CHECK_CHECKPOINT=4_1_global $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \

@@ -61,26 +61,59 @@ set cache_master [[lindex $walk_cache_macros 0] getMaster]
 set cache_width [um [$cache_master getWidth]]
 set cache_height [um [$cache_master getHeight]]
 
-# Outline
+# Outline (Outline in the specification)
 # Macro origins sit on a 2.16 um grid: a whole number of rows (0.27 um), of M4 tracks (0.048 um)
 # and of sites (0.054 um), so the macro pins land on tracks whatever the orientation.
 set grid_y 2.16
 set grid_x 0.432
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_target / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-set bank_rows_height [expr {2 * $bank_height + 2 * $macro_halo}]
-if {$core_height * $bank_height_share < $bank_rows_height} {
-  set core_height [expr {$bank_rows_height / $bank_height_share}]
-  set core_width [expr {$core_target / $core_height}]
-  puts "note: core height raised to $core_height um to hold the STLB columns in the north band"
+set tech_layer_pitch {}
+foreach name $channel_layers {
+  set layer [$tech findLayer $name]
+  dict set tech_layer_pitch $name [um [$layer getPitch]]
+  set spacing($name) [um [$layer getSpacing]]
 }
-if {[llength $frozen_core]} {
-  lassign $frozen_core core_width core_height
-  puts "note: core held at the frozen outline, $core_width x $core_height um"
+
+# Free vertical tracks per um of channel: M3 and M5 whole, M7 less the tracks under its straps
+set m7_layer_pitch [dict get $tech_layer_pitch M7]
+set strap_tracks [expr {2 * ceil(($m7_width + 2 * $spacing(M7)) / $m7_layer_pitch)}]
+set m7_strap_share [expr {$strap_tracks / ($m7_pitch / $m7_layer_pitch)}]
+set tracks_per_um 0.0
+dict for {name pitch} $tech_layer_pitch {
+  set tracks_per_um [expr {$tracks_per_um + (1.0 / $pitch) * ($name eq "M7" ? 1 - $m7_strap_share : 1)}]
 }
-set core_width [snap_up $core_width $grid_x]
-set core_height [snap_up $core_height $grid_y]
+set channel_need [snap_up [expr {$channel_crossings / ($channel_track_share * $tracks_per_um)}] $grid_x]
+
+# The bank band: two macros a column, the step between them and the halo below, on the grid
+set bank_band [expr {[snap_up $bank_height $grid_y] + [snap_up [expr {$bank_height + $stack_gap}] $grid_y] + \
+  $macro_halo}]
+
+# Front-end strip: its modules at 55% over the height, within the range (the bank band is the
+# lowest height the core can take, so this is the widest the strip can come out)
+set front_end_width [expr {$front_end_area / ($bank_band * $front_end_density)}]
+lassign $front_end_width_range front_min front_max
+set front_end_width [snap_up [expr {min(max($front_end_width, $front_min), $front_max)}] $grid_x]
+
+# Walk cache: three levels of four macros, each way a pointer and tag pair facing its channel,
+# the two ways back to back. What it blocks of the south band: macros, halos and the gap behind
+# the backs; its channels keep their rows.
+set cache_block_width [expr {4 * ($cache_width + 2 * $macro_halo) + max(0, $back_gap - 2 * $macro_halo)}]
+set cache_block_height [expr {3 * $cache_height + 2 * $stack_gap + $macro_halo}]
+set cache_block [expr {$cache_block_width * $cache_block_height}]
+set south_rows_need [expr {$south_band_cells / $region_plan_density}]
+
+# Width from the bank row, then the narrowest core on the grid whose south band holds its rows
+# without the die passing the aspect limit
+set core_width [snap_up [expr {$front_end_width + $macro_halo + 4 * $bank_width + $back_gap + \
+  2 * $channel_need}] $grid_x]
+for {set step 0} {$step < 200} {incr step} {
+  set south_width [expr {$core_width - $front_end_width}]
+  set south_height [expr {($south_rows_need + $cache_block) / $south_width}]
+  set core_height [snap_up [expr {$bank_band + $south_height}] $grid_y]
+  set aspect [expr {($core_height + 2 * $core_margin) / ($core_width + 2 * $core_margin)}]
+  if {$aspect <= $aspect_limit} break
+  set core_width [expr {(round($core_width / $grid_x) + 1) * $grid_x}]
+}
+if {$aspect > $aspect_limit} { error "no outline within the aspect limit of $aspect_limit" }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -100,11 +133,6 @@ set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
-
-# Front-end strip
-set front_end_width [expr {$front_end_area / ($core_height * $front_end_density)}]
-lassign $front_end_width_range front_min front_max
-set front_end_width [snap_up [expr {min(max($front_end_width, $front_min), $front_max)}] $grid_x]
 
 # STLB banks
 # Macros stacked in a column keep a gap of one grid step, because the lowest pin of the upper macro
@@ -188,23 +216,22 @@ cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $mac
   -row_min_width $row_min_width
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# Pins
-# The pins stand where release 1.0 put them, so the abstract and the chip's routing stay as they
-# are. 1.0 placed them with the pin placer inside the edge regions of the plan (lookup pins beside
-# the banks, flush, invalidation and context below them, the clock and reset at mid-height on the
-# west edge, AXI on the lower east edge, APB and scan on the south edge). The placer follows the
-# netlist, so it would move them in every new synthesis.
-source $root/flow/pins_1_0.tcl
-set placed_pins 0
-foreach {name layer x y width height} $frozen_pins {
-  if {[$block findBTerm $name] eq "NULL"} { error "frozen pin $name is not a port of the design" }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-  incr placed_pins
+# Pins, from the pin plan
+source $root/flow/pins.tcl
+set bank_floor [expr {[tcl::mathfunc::min {*}[lmap inst $bank_macros { [$inst getBBox] yMin }]] / double($dbu) \
+  - $macro_halo}]
+set mid_y [expr {$die_height / 2}]
+set south_mid_y [expr {($core_y0 + $bank_floor) / 2}]
+proc channel_middle {west east} {
+  expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $::dbu}
 }
-set signal_ports [llength [lmap bterm [$block getBTerms] {
-  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
-}]]
-if {$placed_pins != $signal_ports} { error "$placed_pins frozen pins for $signal_ports signal ports" }
+set apb_x [channel_middle [lindex $walk_cache_macros 0] [lindex $walk_cache_macros 1]]
+set scan_x [channel_middle [lindex $walk_cache_macros 2] [lindex $walk_cache_macros 3]]
+place_planned_pins $mid_y $bank_floor $south_mid_y $apb_x $scan_x
+set unplaced [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]}
+}]
+if {[llength $unplaced]} { error "ports without a pin: [lrange $unplaced 0 9]" }
 
 # Report
 set report [open $reports/floorplan.txt w]
@@ -212,6 +239,12 @@ puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_h
 puts $report [format "cells after scan swap %.1f um2 (%d flops), macros %.1f um2, utilization %.1f%%" \
   $cell_area $flop_count $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "front end %.1f um2, strip %.3f um" $front_end_area $front_end_width]
+puts $report [format "die area %.1f um2, core area %.1f um2, die height over width %.3f" \
+  [expr {$die_width * $die_height}] [expr {$core_width * $core_height}] $aspect]
+puts $report [format "channel: %.1f free vertical tracks per um (M7 straps take %.1f%%), %d crossings at %.0f%% need %.3f um" \
+  $tracks_per_um [expr {100 * $m7_strap_share}] $channel_crossings [expr {100 * $channel_track_share}] $channel_need]
+puts $report [format "bank band %.3f um; south band %.3f x %.3f um needed for %.1f um2 of rows and %.1f um2 of walk cache" \
+  $bank_band $south_width $south_height $south_rows_need $cache_block]
 puts $report [format "bank channel %.3f um, walk-cache channel %.3f um, STLB columns from y %.3f" \
   $bank_channel $cache_channel $bank_y0]
 foreach inst $macros {

@@ -80,41 +80,77 @@ proc write_checkpoint {name} {
 }
 
 # floorplan
-set core_utilization 0.52
-# Core width and height in um, frozen at RTL freeze from the 12-MSHR netlist at 52%
-set frozen_core {148.176 295.920}
-set aspect_ratio 2.0
+# Release 1.4 outline, derived from the macro arrangement and the region sizes (Outline in the
+# specification). The core's width holds the front-end strip, four bank macros with the gap
+# behind the banks and two channels sized by the vertical wires they carry; its height holds the
+# fixed bank band and a south band whose free rows take the south logic at the planned density.
+set aspect_limit 2.1
 set core_margin 2.16
 set macro_halo 2.0
-set bank_height_share 0.60
-set back_gap 11.664
+# Macro backs stand two halos apart on the 0.432 um grid
+set back_gap 4.32
 set stack_gap 2.16
 set row_min_width 7.56
 set front_end_density 0.55
 set front_end_width_range {8.0 30.0}
 set front_end_modules {*port_queue* *arbiter* *response*}
+# Vertical signal wires crossing the south end of bank 0's channel in the 1.3.1 layout (the most
+# in any channel), carried at 70% of the free tracks of M3, M5 and M7
+set channel_crossings 985
+set channel_layers {M3 M5 M7}
+set channel_track_share 0.70
+# Cells and spares in the south band of the 1.3.1 layout, hold buffers included, and the planned
+# density of every region at placement
+set south_band_cells 4685.0
+set region_plan_density 0.70
 set walk_cache_channel 12.96
 set walker_strip 15.12
 set tap_distance 25
 
-# Floorplan regions, from the STLB macros and their halo: the front-end strip west of the banks, the
-# banks with their channels, and the south band that holds the walk cache and the walker
+# Floorplan regions: the front-end strip west of the banks, each bank channel beside its lower
+# and its upper macros, and the south band that holds the walk cache and the walker. Rows behind
+# macro backs and in halos belong to no region.
 proc core_regions {block} {
   global stlb_macro macro_halo
   set core [$block getCoreArea]
   set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $stlb_macro} { lappend banks $inst }
+  }
   set bank_x0 [$core xMax]
   set bank_y0 [$core yMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $stlb_macro} continue
+  set lower_top 0
+  foreach inst $banks {
     set box [$inst getBBox]
     set bank_x0 [expr {min($bank_x0, [$box xMin] - $halo)}]
     set bank_y0 [expr {min($bank_y0, [$box yMin] - $halo)}]
   }
-  list \
-    "front end" [list [$core xMin] [$core yMin] $bank_x0 [$core yMax]] \
-    "banks" [list $bank_x0 $bank_y0 [$core xMax] [$core yMax]] \
-    "south band" [list $bank_x0 [$core yMin] [$core xMax] $bank_y0]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$box yMin] - $halo == $bank_y0} { set lower_top [expr {max($lower_top, [$box yMax])}] }
+  }
+  set upper_bottom [$core yMax]
+  foreach inst $banks {
+    set y [[$inst getBBox] yMin]
+    if {$y >= $lower_top} { set upper_bottom [expr {min($upper_bottom, $y)}] }
+  }
+  set step_y [expr {($lower_top + $upper_bottom) / 2}]
+  set regions [list "front end" [list [$core xMin] [$core yMin] $bank_x0 [$core yMax]]]
+  set channel 0
+  foreach inst [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $banks] {
+    if {[$inst getOrient] ne "MY" || [[$inst getBBox] yMin] - $halo != $bank_y0} continue
+    set x0 [[$inst getBBox] xMax]
+    set x1 [$core xMax]
+    foreach other $banks {
+      set obox [$other getBBox]
+      if {[$other getOrient] eq "R0" && [$obox xMin] >= $x0} { set x1 [expr {min($x1, [$obox xMin])}] }
+    }
+    lappend regions "channel $channel south" [list $x0 $bank_y0 $x1 $step_y] \
+      "channel $channel north" [list $x0 $step_y $x1 [$core yMax]]
+    incr channel
+  }
+  lappend regions "south band" [list $bank_x0 [$core yMin] [$core xMax] $bank_y0]
 }
 
 proc region_at {regions x y} {
@@ -131,7 +167,8 @@ set pin_layer_horizontal_edges M5
 
 # power grid
 set m7_width 0.16
-set m7_pitch 3.6
+# 2.4 um per net over the denser rows of release 1.4 (Power grid in the specification)
+set m7_pitch 2.4
 set m6_width 0.032
 set m6_pitch_rows 78
 set rail_width 0.018

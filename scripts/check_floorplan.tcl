@@ -20,8 +20,9 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # Outline and utilization
 set aspect [expr {double([$die dy]) / [$die dx]}]
-verdict [expr {abs($aspect - $aspect_ratio) <= 0.3}] [format "outline %.1f x %.1f um, height over width %.2f" \
-  [um [$die dx]] [um [$die dy]] $aspect]
+verdict [expr {$aspect >= 1.9 && $aspect <= $aspect_limit}] [format \
+  "outline %.3f x %.3f um (%.1f um2), height over width %.3f, within 1.9 to %.1f" \
+  [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] $aspect $aspect_limit]
 set cell_area 0.0
 set macro_area 0.0
 set fill_area 0.0
@@ -42,9 +43,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 set fill_text [expr {$fill_area > 0 ? [format ", fillers and decaps %.0f um2 left out" $fill_area] : ""}]
-verdict [expr {$utilization >= $core_utilization - 0.02 && $utilization <= $core_utilization + 0.10}] \
-  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), start target %.0f%%%s" \
-  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}] $fill_text]
+verdict [expr {$utilization <= $region_plan_density}] \
+  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), at most the planned %.0f%%%s" \
+  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $region_plan_density}] $fill_text]
 
 # Macros: count, legal place, grid, orientation facing a partner, bands
 set banks [lmap inst $macros { expr {[[$inst getMaster] getName] eq $stlb_macro ? $inst : [continue]} }]
@@ -88,11 +89,13 @@ foreach inst $macros {
     [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $inside $on_grid $fixed $overlaps \
     [expr {$partner eq "" ? "nothing" : [$partner getName]}]]
 }
-set bank_floor [expr {[$core yMax] - $bank_height_share * [$core dy] - $halo}]
-set cache_ceiling [expr {[$core yMin] + (1 - $bank_height_share) * [$core dy]}]
-verdict [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]] >= $bank_floor}] \
-  "STLB macros in the north [expr {round(100 * $bank_height_share)}]% of the core"
-verdict [expr {[tcl::mathfunc::max {*}[lmap inst $caches { [$inst getBBox] yMax }]] <= $cache_ceiling}] \
+# The bank band: two macros a column and the step, at the north edge; the walk cache below it
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+set band [expr {round((2 * $bank_height + 2 * 2.16 + $macro_halo) * $dbu)}]
+set bank_low [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
+verdict [expr {$bank_low - $halo >= [$core yMax] - $band}] \
+  [format "STLB macros in the north band of %.2f um" [um $band]]
+verdict [expr {[tcl::mathfunc::max {*}[lmap inst $caches { [$inst getBBox] yMax }]] + $halo <= $bank_low - $halo}] \
   "walk-cache macros in the south band"
 
 # Keep-outs: no cell inside a halo, soft blockages behind macro backs
@@ -143,6 +146,24 @@ foreach bterm [$block getBTerms] {
   if {!$ok || $layer ne $wanted_layer} { lappend misplaced "$name ($edge, $layer)" }
 }
 verdict [expr {![llength $misplaced]}] "pins on their edges and layers, misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
+
+# Pin plan: each group's bits in order along its edge, one pitch apart
+source $root/flow/pins.tcl
+set wrong_groups {}
+foreach {group edge ports} $pin_groups {
+  set pitch [expr {round([dict get $pin_pitch $edge] * $dbu)}]
+  set previous ""
+  foreach bit [group_bits $ports] {
+    lassign [pin_edge [$block findBTerm $bit]] bit_edge layer position
+    if {$bit_edge ne $edge || ($previous ne "" && $position - $previous != $pitch)} {
+      lappend wrong_groups "$group at $bit"
+      break
+    }
+    set previous $position
+  }
+}
+verdict [expr {![llength $wrong_groups]}] \
+  "pin groups in plan order at their pitch: [expr {[llength $pin_groups] / 3}] groups, wrong [llength $wrong_groups] $wrong_groups"
 
 # Spare cells: count, share by region, names, dont_touch, tied inputs and open outputs
 set regions [core_regions $block]

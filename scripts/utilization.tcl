@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # Fillers and decaps close every gap of a routed layout, so they count as free rows
+  if {[$master getType] eq "CORE_SPACER"} continue
   set std_area [expr {$std_area + $area}]
   set spare [string match spare_* [$inst getName]]
   if {$spare} {
