@@ -115,6 +115,15 @@ utilization: place final
 	@cat $(REPORTS)/utilization.txt
 	@cp $(REPORTS)/utilization.txt $(REPORTS)/utilization_final.txt
 
+# Own static IR estimate, for the candidate floorplans at placement and after the tree
+# (IR_CHECKPOINT=4_place, 5_cts or final); sign-off's IR check on the final layout is the verdict
+IR_CHECKPOINT ?= 4_place
+.PHONY: static-ir
+static-ir: place
+	IR_CHECKPOINT=$(IR_CHECKPOINT) $(PNR_RUN) scripts/static_ir.tcl > $(LOGS)/static_ir_$(IR_CHECKPOINT).log 2>&1 \
+	  || { tail -20 $(LOGS)/static_ir_$(IR_CHECKPOINT).log; exit 1; }
+	@cat $(REPORTS)/static_ir_$(IR_CHECKPOINT).txt
+
 # The region check seen to fail on a placed layout whose channel 0 is overfilled
 .PHONY: utilization-overfill
 utilization-overfill: place
