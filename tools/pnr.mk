@@ -3,8 +3,10 @@
 PNR ?= laypnr
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
 
-# The tree builder spends skew on timing unless a limit bounds it: the aim of 60 ps, in ps.
-CTS_MAX_SKEW ?= 60
+# The tree builder spends skew on timing unless a limit bounds it. At 60 ps (the aim at SS) the
+# release 1.4 floorplan came out with 48.3 ps of skew over the flops and 5,857 hold buffers; at 30
+# ps, 43.3 ps and 5,094. In ps.
+CTS_MAX_SKEW ?= 30
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 
 # CI stops on anything that the tool drops or guesses, such as a constraint that matches nothing.
