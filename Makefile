@@ -54,7 +54,7 @@ place: pdn
 	$(call stage,4_place,flow/place.tcl,$(PLACE_INPUTS))
 
 cts: place
-	$(call stage,5_cts,flow/cts.tcl,$(RESULTS)/4_place.odb flow/cts.tcl)
+	$(call stage,5_cts,flow/cts.tcl,$(RESULTS)/4_place.odb flow/cts.tcl $(wildcard tools/pnr.mk))
 
 route: cts
 	$(call stage,6_route,flow/route.tcl,$(RESULTS)/5_cts.odb flow/route.tcl flow/sram_trim.tcl)
