@@ -10,7 +10,9 @@ the findings of a review of the release 1.2 respin against the requirements, the
 design as built, by a reviewer who had no part in it (*Release 1.2 respin* of the plan review).
 Rows R17 to R20 are the findings of the same kind of review of the release 1.3 speed grade
 (*Release 1.3 speed grade* of the plan review). Rows R21 and R22 are faults of the testbench that
-the release 1.3 sign-off and the work on its fix brought out. Each fix is part of
+the release 1.3 sign-off and the work on its fix brought out. Rows R23 to R30 are the findings of
+a review of the release 1.4 area recovery against the requirements, the plan and the design as
+built, by a reviewer who had no part in it (*Release 1.4 area recovery* of the plan review). Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -272,6 +274,78 @@ model properties by name.
      - The clocks start once the phase is drawn, and every log prints it.
      - the whole bench at 1,000 ps on 11 seeds, phases 0.51 to 9.45 ns, three of them with every
        pclk edge on a core_clk edge (*Testbench at any clock ratio*).
+
+   * - R23
+     - The plan expected 2.1 to 2.5% of static drop on the smaller outline. Its own rule (drop
+       scales with density) gives 2.6% at the goal and 3.3% for a region at the 80% cap, and the
+       plan's lever, the M6 strap count, moves nothing: the drop lies in the M1 rails and the via
+       stacks, since every M7 strap is fed along its length.
+     - high
+     - M7 straps at 2.4 um per net (3.6 in 1.3.1), which brings every point of a rail within 1.2 um
+       of a stack of its net and keeps at least six straps of each net over every macro, with no
+       M6 over the STLB macros. The drop is estimated region by region, measured by an own static
+       IR estimate on the candidate from placement on, and planned at or below the 1.74% of
+       1.3.1.
+     - Own static IR at placement, after the tree and on the final layout (``make static-ir``,
+       *Release 1.4 candidate outline*); sign-off's IR check on VDD and VSS, 0.71% and 1.43%
+       (*Release 1.4 sign-off*); the integration notes' IR share.
+   * - R24
+     - Moving the MSHRs and parked loads to the south ends of the bank channels would fill those
+       ends to 80 to 123%, while the region check read the whole bank region with its soft-blocked
+       rows and ran before the hold buffers existed.
+     - high
+     - Each bank channel is a region of its own, its south and north halves apart, rows under
+       soft blockages and in halos left out, planned at 70% at placement and failed over 80% on
+       the placed and on the final layout. The gap behind the banks shrinks to the two halos.
+     - ``make utilization`` on the placed and final layouts (62.3% and 64.0% at most), and
+       ``make utilization-overfill``, in which the check fails on channel 0 south at 146.3%
+       (*Release 1.4 candidate outline*).
+   * - R25
+     - Splitting the MSHR file or the parked-load buffer between the two channel ends puts about
+       68 um across two macro columns inside the merge, lowest-free and oldest-first logic.
+     - medium
+     - Neither unit is fenced: the derived outline keeps the south band at 70% with nothing
+       moved, and the placer is left to place by timing. Both units are spread over the channels
+       and the front end, in 1.4 as in 1.3.1 (Regions in the specification gives the areas), so the
+       plan's "never split" does not hold as written; the timing that it protects is held by class.
+     - Placed timing at SS by class: merge and wakeup +62.8 ps (1.3.1 +53.2 ps); sign-off setup
+       +30.9 ps on the whole layout (*Release 1.4 candidate outline*, *Release 1.4 sign-off*).
+   * - R26
+     - Read literally, the new pin order put ``core_clk`` and ``core_rst_n`` at the south-west
+       corner, which adds about 136 um of trunk against 41 ps of insertion margin.
+     - medium
+     - The clock and reset stay at mid-height of the west edge among the lookup pins.
+     - Own clock script at SS, TT and FF on the final layout: 263.2, 208.1 and 180.9 ps of
+       insertion, SRAM offsets within 6.1 ps at SS (*Release 1.4 sign-off*).
+   * - R27
+     - With the APB logic west of the walk cache, the strip left is under the 7.56 um minimum row
+       piece.
+     - low
+     - The APB logic stands above the walk cache; the 7.5 um strip west of it has no rows.
+     - Floorplan check and the layout picture (*Release 1.4 candidate outline*).
+   * - R28
+     - The specification's Pins section gave the lookup pins 0.48 um each over 172.6 um, but the
+       1.3.1 layout had all 360 within 34.7 um, in an order read back from a DEF.
+     - low
+     - A pin plan in the specification, each interface a group, bits in order, at a stated pitch,
+       placed by a script that finds the ports by query.
+     - Floorplan check of pin sides, layers, order and pitch (11 groups); the LEF's pins against
+       the pin plan (*Release 1.4 sign-off*).
+   * - R29
+     - The plan gave each channel about 20 um at the goal and 58% fill at the aim; on its own
+       geometry the goal gives 22.8 um and the aim 20.7 um, with the logic rows about 69% full at
+       the aim before the hold buffers.
+     - low
+     - Figures corrected in the plan. The 1.4 channel is derived from the measured crossings:
+       23.3 um needed, 24.3 um built.
+     - Region densities of the candidate (*Release 1.4 candidate outline*).
+   * - R30
+     - The 1.0 rule that sizes the bank band at 60% of the core height would raise the core to
+       about 288 um, an aspect of 2.2 at the goal and 2.4 at the aim.
+     - low
+     - 1.4 uses the fixed bank band of 172.64 um and says so.
+     - The outline derivation in the specification; sign-off's die-area goal, 37,726 um2 against
+       38,900 (*Release 1.4 sign-off*).
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

@@ -924,9 +924,9 @@ at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank.
 RTL freeze
 ----------
 
-The RTL is frozen at ``NUM_MSHR`` = 12, together with the 148.176 x 295.920 um core outline
-derived in `Outline`_. The layout settings hold the frozen core size
-(``frozen_core``), so the floorplan no longer sizes the outline from the netlist. After freeze,
+The RTL is frozen at ``NUM_MSHR`` = 12. Releases 1.0 to 1.3.1 also froze the 148.176 x 295.920 um
+core outline that 1.0 sized at 52% starting utilization; release 1.4 derives a smaller outline
+from the macro arrangement and the region sizes (`Outline`_), with the same RTL. After freeze,
 an RTL change needs a reason from a report, a review or a failing test.
 
 The cell counts of the frozen RTL come from the closure layout (commit 584a715). The RTL guards on
@@ -953,59 +953,100 @@ the spare cells are counted apart.
 Floorplan
 =========
 
-The figures of this section and the next are measured on the closure layout (commit 584a715) and
-its whole sign-off (attempt 2 of *Closure on the product grid*), unless they are marked as planned. The planned figures
-are kept beside them where the plan and the layout differ.
+Release 1.4 takes a smaller outline of the same shape, with the same RTL, clocks, ports and
+targets. The figures of this section are measured on the 1.4 layout (commit 94e87a5, run records
+*Release 1.4 candidate outline* and *Release 1.4 sign-off*), unless they are marked as planned.
+The outline of releases 1.0 to 1.3.1 is kept beside them for comparison.
 
 Outline
 -------
 
-The die is a rectangle of about 2:1 with the long edges west and east. Its core area comes from
-the standard cells after scan plus the macros, at 52% starting utilization:
+The die is a rectangle of about 2:1 with the long edges west and east, height over width between
+1.9 and 2.1. The die-area goal is at most 38,900 um2 (85% of the 45,785 um2 of 1.3.1), aiming at
+36,600 um2. The outline is derived from the macro arrangement and what each region must hold; the
+floorplan script computes it from the layout settings and reports each step
+(``reports/floorplan.txt``). Macro origins sit on a grid of 0.432 um in x and 2.16 um in y, the
+core edge on the same grid, with a margin of 2.16 um to the die on every side.
 
-``A_core = (A_cells + A_macros) / 0.52``, width ``W = sqrt(A_core / 2)``, height ``H = 2 W``
+Releases 1.0 to 1.3.1 sized the core at 52% starting utilization and gave the bank band 60% of
+the core height. At the heights of 1.4 that rule would raise the core to about 288 um and the
+aspect to 2.2 or more, so 1.4 uses the fixed bank height instead.
 
-The floorplan counts every flop at the area of its scan twin, because the scan swap comes after
-it. It then rounds the width up to 0.432 um and the height up to 2.16 um, the grid on which the
-macro origins sit, and adds a margin of 2.16 um on every side for the die. If 60% of the height
-could not hold the two rows of STLB macros with their halos (172 um), the height would be raised,
-which at this size it is not.
+*Width.* Across the bank row the core holds the front-end strip, one halo, the four STLB macros,
+the gap behind the two banks and the two bank channels:
+
+``W = 8.208 + 2 + 4 x 16.72 + 4.32 + 2 c``
+
+* The front-end strip keeps its rule (its modules at 55% over the core height, at least 8 um):
+  455 um2 gives 1.1 um, so the strip takes its minimum, 8.208 um on the grid.
+* The macro backs of the two banks stand two halos apart, 4.32 um on the grid (11.664 um in
+  1.3.1). Nothing is placed between two halos, so the old gap held only soft-blocked rows.
+* A bank channel must carry the vertical wires between its macros. The most in any channel of
+  1.3.1 were 985 signal wires across the south end of bank 0's channel (M3 415, M5 350, M7 220,
+  counted on the final DEF of 1.3.1). The free vertical tracks are M3 (0.036 um pitch, 27.8 per
+  um) and M5 (0.048 um, 20.8 per um) whole and M7 (0.064 um, 15.6 per um) less the 21.3% under its
+  straps at 2.4 um per net, 60.9 tracks per um in all. At 70% of them the channel needs
+  985 / (0.7 x 60.9) = 23.1 um, 23.328 um on the grid. The channel's cells (way checks, select
+  stage and what the placer adds) need far less: 1,071 um2 in the fullest half of a 24 um
+  channel is 62% of its rows.
+
+That gives ``W`` = 128.064 um, 128.304 um on the grid.
+
+*Height.* The core holds the bank band and the south band:
+
+``H = 172.64 + H_s``
+
+* The bank band is two 84 um macros a column, the 2.16 um step between them and the halo below,
+  on the grid: 84.24 + 86.40 + 2 = 172.64 um.
+* The south band (width ``W - 8.208``) holds the walk cache, the walker strip and the logic that
+  1.3.1 placed there. Its free rows must take the 4,685 um2 of cells and spares that the 1.3.1
+  south band held on its final layout, hold buffers included, at the planned 70%, which is
+  6,693 um2. The walk cache blocks 5,917 um2 of it: four columns of 16.72 um macros with their
+  halos and the two halos behind the way pairs (83.2 um), three levels high with the steps and
+  the upper halo (71.12 um). So ``(W - 8.208) x H_s = 12,610 um2``.
+
+At ``W`` = 128.304 um that gives ``H_s`` = 105.0 um and a core of 278.64 um on the grid, a die of
+132.624 x 282.960 um, 2.134 high for its width. The script widens the core by one grid step at a
+time until the die is within 2.1: at 129.600 um it is still 2.113, and at 130.032 um the south
+band needs 103.5 um and the core 276.48 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Planned
-     - Measured
-   * - standard cells after scan
-     - 50,000 cells, 6,300 um2
-     - 7,175 um2
-   * - 8 ``fakeram_256x128`` (16.72 x 84 um)
-     - 11,236 um2
-     - 11,236 um2
-   * - 12 ``fakeram7_128x64`` (16.72 x 21.6 um)
-     - 4,334 um2
-     - 4,334 um2
-   * - cells and macros
-     - 21,870 um2
-     - 22,745 um2
-   * - core at 52%
-     - 42,056 um2
-     - 43,740 um2
-   * - core outline
-     - 145 x 290 um
-     - 148.176 x 295.920 um
-   * - starting utilization
-     - 52%
-     - 51.9%
+     - Release 1.4
+     - Release 1.3.1
    * - die
-     - 149.3 x 294.3 um
+     - 134.352 x 280.800 um
      - 152.496 x 300.240 um
+   * - die area
+     - 37,726 um2 (82.4%)
+     - 45,785 um2
+   * - core
+     - 130.032 x 276.480 um (35,951 um2)
+     - 148.176 x 295.920 um (43,848 um2)
+   * - height over width (die)
+     - 2.090
+     - 1.969
+   * - starting utilization (cells after scan and macros over the core)
+     - 63.4%
+     - 51.9%
+   * - bank channel, between macros
+     - 24.3 um (20.3 um of rows)
+     - 29.4 um
+   * - gap behind the macro backs
+     - 4.32 um
+     - 11.664 um
 
-For example, 43,740 um2 gives ``W`` = 147.9 um and ``H`` = 295.8 um, which round up to the
-outline above. This outline is frozen (see `RTL freeze`_). After placement the cells, spares, taps
-and macros fill 53.9% of the core, with 8,025.5 um2 of standard cells and 49.6 um2 of spares.
+The outline meets the goal with 1,174 um2 to spare. It does not reach the aim of 36,600 um2. At
+the aim and 2.1 the core would be about 127.7 x 273.0 um, and the south band's free rows about
+6,070 um2, which holds its 4,685 um2 at 77%, over the planned 70%. To stay at 70% some 435 um2
+would have to leave the south band, and a unit that leaves moves whole into one channel. The
+MSHR file is the first to move, and at 1,307 um2 it would take the south half of either channel
+from about 54% to over 125% (rows of about 1,760 um2), far over the 80% limit; so the aim is not
+taken. After placement the cells, spares, taps and macros fill 65.6% of the core, and 67.6% on
+the final layout (8,699 um2 of standard cells and 50 um2 of spares).
 
 Regions
 -------
@@ -1013,47 +1054,38 @@ Regions
 .. code-block:: text
 
    north
-   +--+-------------------+-------------------+
-   |f | bank 0            | bank 1            |
-   |r | [MY] | ch | [R0]  | [MY] | ch | [R0]  |
-   |o | [MY] | ch | [R0]  | [MY] | ch | [R0]  |
-   |n +-------------------+-------------------+
-   |t | MSHRs, parked loads, fill,            |
-   |  | invalidation                          |
-   |e |    +---------------------------+------+
-   |n |    | walk cache, a row a level |walker|
-   |d |    | [MY]|ch|[R0] [MY]|ch|[R0] | AXI  |  east: AXI pins
-   |  |APB |  ptr    tag   ptr    tag  |      |
-   +--+----+---------------------------+------+
-   south: APB, pclk, scan pins
+   +--+----------------------+----------------------+
+   |f | bank 0               | bank 1               |
+   |r | [MY] |ch 0 N| [R0]   | [MY] |ch 1 N| [R0]   |
+   |o | [MY] |ch 0 S| [R0]   | [MY] |ch 1 S| [R0]   |
+   |n +----------------------+----------------------+
+   |t | south band: MSHRs, parked loads, fill,      |
+   |  | invalidation, APB and CSR logic             |
+   |e +-------------------------------------+-------+
+   |n | walk cache, a row a level           |walker |
+   |d | [MY]|ch|[R0][MY]|ch|[R0]           | AXI   |  east: AXI pins
+   |  |  ptr    tag  ptr    tag             |       |
+   +--+-------------------------------------+-------+
+   south: APB, pclk and scan pins
 
-* The front end is a strip along the west edge, full height, holding the port queues, the
-  boundary registers, the arbiter and the response registers. Its width is the synthesized area
-  of those modules over the core height at 55% density, kept between 8 and 30 um. They
-  synthesize to only 417 um2, which would give 2.6 um, so the strip takes its minimum and is
-  8.2 um wide (8.208 um on the 0.432 um grid). The plan had assumed 14,000 cells (1,760 um2,
-  about 11 um), far more than the front end needs.
-* The banks fill the north of the core east of the strip. Their macros start at y = 127.4 um,
-  and with the halo the bank region is 172.6 um high (58% of the core height). Each bank is two
-  columns of two ``fakeram_256x128``. The west column is mirrored (MY) and the east column is
-  R0, so the pins of both face a vertical channel between them. The backs of the two banks are
-  about 11.8 um apart, and the two channels share the rest of the width, 29.4 um each. The way
-  check of each way sits in the channel at its macro, so each 128-bit read bus stays in its
-  channel and only the hit result (about 60 bits a bank) travels west. Bank 1's result crosses
-  bank 0 on M6.
-* The south band (140 x 123 um) holds the MSHRs, the parked loads, the fill and the
-  invalidation next to the south ends of the banks, with the walk cache below them. The twelve
+* The front end is a strip along the west edge, full height, 8.208 um wide, holding the port
+  queues, the boundary registers, the arbiter and the response registers.
+* The banks fill the north of the core east of the strip, from y = 108.0 um (the region starts
+  at its halo, 106.0 um). Each bank is two columns of two ``fakeram_256x128``; the west column
+  is mirrored (MY) and the east column R0, so the pins of both face the channel between them.
+  Bank 1 ends flush with the east core edge. The two banks stand back to back, 4.32 um apart,
+  with a soft blockage between their halos. Each channel is a region of its own, split at the
+  middle of the step between the lower and the upper macros into a south and a north half.
+* The south band (121.8 x 103.8 um) holds the MSHRs, the parked loads, the fill, the
+  invalidation and the APB, CSR and event logic above the walk cache. The twelve
   ``fakeram7_128x64`` stand in three rows at the south edge, one per level (level 2 lowest), and
-  four columns. Each way has a pair of columns facing its own 13.0 um channel, the pointer macro
-  mirrored (MY) on the west side and the tag macro (R0) on the east side, so that a level's tag
-  check and pointer meet in the channel. The walker and the AXI registers take a 15.1 um strip
-  at the east edge, next to their pins. The APB logic sits at the south pins, west of the walk
-  cache.
-* Every macro has a 2 um halo, and its origin lies on a grid of 0.432 um in x and 2.16 um in y.
-  That grid is a whole number of sites, rows and M4 tracks, so the macro pins land on tracks in
-  either orientation. Macros stacked in a column keep at least one 2.16 um step between them, because the
-  lowest pin of the upper macro sits 48 nm above its edge. The five narrow gaps behind macro
-  backs get soft placement blockages, so only repair buffers go there.
+  four columns, each way's pointer macro (MY) and tag macro (R0) facing a 12.96 um channel, the
+  two ways back to back 4.32 um apart. The walker and the AXI registers take the 13.2 um strip
+  east of the walk cache. West of the walk cache only 7.5 um is left, under the 7.56 um minimum
+  row piece, so that strip has no rows, and the APB logic stands above the walk cache.
+* Every macro has a 2 um halo. Macros stacked in a column keep one 2.16 um step between them,
+  because the lowest pin of the upper macro sits 48 nm above its edge. The five narrow gaps behind
+  macro backs carry soft placement blockages.
 
 The macros are placed at these origins (lower left corner, in um).
 
@@ -1067,48 +1099,91 @@ The macros are placed at these origins (lower left corner, in um).
      - y
    * - STLB, west columns (ways 0 and 1)
      - MY
-     - 12.096 (bank 0), 86.832 (bank 1)
-     - 213.840 (ways 0, 2), 127.440 (ways 1, 3)
+     - 12.096 (bank 0), 74.304 (bank 1)
+     - 194.400 (ways 0, 2), 108.000 (ways 1, 3)
    * - STLB, east columns (ways 2 and 3)
      - R0
-     - 58.320 (bank 0), 132.624 (bank 1)
+     - 53.136 (bank 0), 114.912 (bank 1)
      - as the west columns
    * - walk cache, pointer macros
      - MY
-     - 30.672 (way 0), 88.560 (way 1)
+     - 19.872 (way 0), 70.416 (way 1)
      - 2.160 (level 2), 25.920 (level 3), 49.680 (level 4)
    * - walk cache, tag macros
      - R0
-     - 60.048 (way 0), 118.368 (way 1)
+     - 49.248 (way 0), 100.224 (way 1)
      - as the pointer macros
 
-The placed density of each region is its cell area over its free row area, which leaves out the
-macros and their halos. The utilization check fails any region over 80%.
+The density of a region is its cell area, spares included, over its free row area; rows in
+halos and under soft blockages belong to no region, and fillers and decaps count as free. Each
+region is planned at no more than 70% at placement. The utilization check
+(``scripts/utilization.tcl``) fails any region over 80%, on the placed layout and on the final
+layout with the hold buffers (``make utilization``); it was seen to fail on a copy of the placed
+layout with the parked-load buffer moved into the south half of channel 0 (146.3%,
+``make utilization-overfill``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 15 20 20
+   :widths: 22 14 16 16 16 16
 
    * - Region
-     - Size (um)
-     - Planned cells
+     - Rows (um2)
      - Placed cells (um2)
      - Placed density
+     - Final cells (um2)
+     - Final density
    * - front end
-     - 8 x 296
-     - 14,000
-     - 505
-     - 21.7%
-   * - banks and channels
-     - 140 x 173
-     - 8,000
-     - 2,703
-     - 27.1%
+     - 2,185
+     - 931
+     - 42.6%
+     - 1,103
+     - 50.5%
+   * - channel 0 south
+     - 1,766
+     - 958
+     - 54.3%
+     - 1,044
+     - 59.1%
+   * - channel 0 north
+     - 1,730
+     - 1,078
+     - 62.3%
+     - 1,108
+     - 64.0%
+   * - channel 1 south
+     - 1,728
+     - 881
+     - 51.0%
+     - 925
+     - 53.5%
+   * - channel 1 north
+     - 1,693
+     - 555
+     - 32.8%
+     - 704
+     - 41.5%
    * - south band
-     - 140 x 123
-     - 28,000
-     - 4,818
-     - 42.7%
+     - 6,711
+     - 3,607
+     - 53.7%
+     - 3,865
+     - 57.6%
+
+In 1.3.1 the front end, the bank region and the south band were placed at 21.1%, 28.4% and
+41.3%.
+
+*Where the units land.* No unit is fenced: the timing-driven placer puts each cell, and the
+region check bounds the density. The plan had the MSHR file and the parked-load buffer whole in
+the south band, and never split across the two channels (R25). They are not placed so, in 1.4 or
+in 1.3.1: on the final layout of 1.3.1 the parked-load buffer had 1,081 of its 2,035 um2 in the
+bank region and 179 in the front end, and the MSHR entries 473 of their 1,302 um2 in the bank
+region. In 1.4 the parked-load buffer has 756 um2 in the north half of channel 0, 460 in the
+front end, 454 in the south band and 364 in the south half of channel 0; the MSHR entries have
+625 um2 in the south band, 398 in channel 0 and 237 in channel 1. Holding both units whole in the
+south band would take about 6,650 um2 of south logic, 9,500 um2 of rows at 70%, and an outline
+larger than the goal. The paths that the split would slow (merge, wakeup, oldest select) are
+timed by class at placement and at sign-off: the merge and wakeup class has +62.8 ps at placement
+(+53.2 ps in 1.3.1), and the whole layout +30.9 ps at sign-off.
 
 Spare cells
 -----------
@@ -1194,37 +1269,67 @@ closure layout, for a limit of 350 ps.
 Pins
 ----
 
+The pins follow a pin plan (``flow/pins.tcl``). Each interface is a group, and a group's pins
+run in one direction along its edge: up the west and east edges, east along the south edge. In a
+group the ports come in the order of the RTL and each bus from bit 0, one pin a pitch, with a gap
+of four pitches between groups. The pitch is 0.192 um (four tracks) on M4 at the west and east
+edges and 0.144 um (three tracks) on M5 at the south edge. The script finds each group's ports by
+name in the database and places them on tracks; it holds no coordinates. The floorplan check
+holds every pin to its edge and layer, the lookup pins beside the banks, the flush, invalidation
+and context pins below them, the clock and reset within 5 um of mid-height, the AXI pins in the
+lower half of the east edge, and every group's bits in order at the pitch.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 15 15
+   :widths: 18 40 8 8 26
 
    * - Edge
+     - Group, from first pin to last
      - Pins
-     - Count
      - Layer
-   * - west, beside the banks
-     - lookup ports 0 to 2
-     - 360
+     - Span, centre of first to last pin (um)
+   * - west
+     - lookup port 2
+     - 120
      - M4
-   * - west, below the banks
-     - flush, invalidation, context
-     - 106
-     - M4
-   * - west, mid-height
+     - y 116.796 to 139.644
+   * - west
      - ``core_clk``, ``core_rst_n``
      - 2
      - M4
-   * - east, lower half
-     - AXI4 read master
+     - y 140.412 (mid-height of the die, 140.4), 140.604
+   * - west
+     - lookup port 1, then lookup port 0
+     - 240
+     - M4
+     - y 141.372 to 164.220, 164.988 to 187.836
+   * - west
+     - context, invalidation, flush (below the banks, from the bank region down)
+     - 106
+     - M4
+     - y 83.916 to 105.228
+   * - east
+     - AXI read data channel, then read address channel
      - 149
      - M4
+     - y 39.564 to 53.196, 53.964 to 68.556 (centred on the south band)
    * - south
-     - APB, ``pclk``, ``presetn``, scan
-     - 100
+     - APB (``pclk``, ``presetn``, then the APB ports)
+     - 84
      - M5
+     - x 37.020 to 48.828 (centred on the walk cache's way 0 channel)
+   * - south
+     - scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 17
+     - M5
+     - x 92.508 to 94.812 (centred on the way 1 channel)
 
-The lookup pins share the 172.6 um beside the banks, about 0.48 um each, which is ten M4 tracks
-per pin.
+The edges are those of 1.3.1. The clock and reset stay at mid-height of the west edge among the
+lookup pins, so the clock root keeps its place relative to the banks (R26). The south pins route
+north over the walk cache on M5, which the SRAM macros leave free. The 1.3.1 Pins section said
+that the lookup pins spread over the 172.6 um beside the banks; on the 1.3.1 layout all 360 sat
+within 34.7 um (125.5 to 160.1 um), at the places that the pin placer of release 1.0 had chosen
+(R28). In 1.4 they span 71 um.
 
 Power grid
 ==========
