@@ -220,7 +220,7 @@ HANDOFF_SDC ?= $(VIEWS)
 views-check:
 	@mkdir -p $(READBACK)
 	@for mode in $(VIEW_MODES); do for corner in ss ff; do \
-	  for run in source:constraints/stlb_$$mode.sdc handoff:$(HANDOFF_SDC)/stlb_$$mode.sdc; do \
+	  for run in source:constraints/stlb_$$mode.sdc handoff:$(HANDOFF_SDC)/stlb_$${mode}_$$corner.sdc; do \
 	    name=$${mode}_$${corner}_$${run%%:*}; rm -f $(READBACK)/$$name.tsv; \
 	    READBACK_CORNER=$$corner READBACK_SDC=$${run#*:} READBACK_OUT=$(READBACK)/$$name.tsv \
 	      $(PNR_RUN) scripts/sdc_readback.tcl > $(READBACK)/$$name.log 2>&1 || tail -5 $(READBACK)/$$name.log; \

@@ -13,7 +13,7 @@ read_spef $results/final.spef
 # The model counts a port's driving cell into every arc (25 ps on the clock pins), and the drivers
 # belong to the level above, so the stand-alone SDC is read without its set_driving_cell lines.
 # set_drive 0 does not help here, because a driving cell, once set, wins over it.
-set channel [open $views/stlb_$mode.sdc r]
+set channel [open $views/stlb_${mode}_$corner.sdc r]
 set lines [split [read $channel] "\n"]
 close $channel
 set undriven $results/views_${mode}_${corner}_undriven.sdc

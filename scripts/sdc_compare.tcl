@@ -3,7 +3,7 @@
 lassign $argv folder handoff_dir
 set limit 1.0
 # Port slacks are read without clock reconvergence credit, so they differ only by the reference
-# register's arrival, which the hand-off register matches within a fraction of a ps at both corners.
+# register's arrival; each corner's hand-off SDC takes that corner's register.
 set port_limit 1.0
 set failures {}
 
@@ -30,12 +30,14 @@ proc number {value} { expr {[string is double -strict $value] && abs($value) < 1
 
 # Stand-alone text
 foreach mode {func shift} {
-  set file $handoff_dir/stlb_$mode.sdc
-  if {![file exists $file]} { lappend failures "$file is missing"; continue }
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  if {[regexp -line {^\s*source\s} $text]} { lappend failures "$file sources a file" }
+  foreach corner {ss ff} {
+    set file $handoff_dir/stlb_${mode}_$corner.sdc
+    if {![file exists $file]} { lappend failures "$file is missing"; continue }
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^\s*source\s} $text]} { lappend failures "$file sources a file" }
+  }
 }
 
 # Warnings while the hand-off SDC was read

@@ -469,7 +469,7 @@ def main():
         loads = port_loads()
         lines += ["", "Liberty"]
         for mode in MODES:
-            periods, budgets = sdc_figures(views / f"stlb_{mode}.sdc")
+            periods, budgets = sdc_figures(views / f"stlb_{mode}_ss.sdc")
             lines += liberty_section(views, mode, periods, budgets, loads)
         netlist, _ = netlist_section(views / "final.v")
         lines += ["Netlist and parasitics"] + ["  " + line for line in netlist + spef_section(views / "final.spef")]
