@@ -14,14 +14,14 @@ set_voltage_domain -power VDD -ground VSS
 # pads of the stacked vias. An 18 nm M1 rail has about 70 ohm/um, two and a half times the rail
 # doubled on M2, and the drop that binds is local, at a strong clock buffer halfway between two
 # stacks of its net. A strap of each net every 3.6 um halves that distance against the 7.2 um
-# that the doubled rails needed, which took the worst drop from 3.15% to 1.4%.
-# M7 straps take 8 of every 56 tracks. pdngen cuts the straps at the macro halos, which keeps M6
+# that the doubled rails needed, which took the worst drop from 3.15% to 1.4%. Release 1.4 has
+# denser rows and a strap of each net about every 2.4 um, which takes 8 of every 37 M7 tracks. pdngen cuts the straps at the macro halos, which keeps M6
 # free over the STLB banks for the westbound hit results.
 # The stacked vias from the rails to M7 take the same cut pitch as the M6 to M7 vias, because
 # the default V6 array breaks the 45 nm cut spacing of the deck (V6.S.1-2-3).
 define_pdn_grid -name core -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $via_cut_pitch_m6_m7
 
 # M6 mesh

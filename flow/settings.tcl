@@ -167,8 +167,14 @@ set pin_layer_horizontal_edges M5
 
 # power grid
 set m7_width 0.16
-# 2.4 um per net over the denser rows of release 1.4 (Power grid in the specification)
-set m7_pitch 2.4
+# About 2.4 um per net over the denser rows of release 1.4 (Power grid in the specification). The
+# pitch, half of it and the offset of the first strap's centre from the core edge are whole
+# numbers of the 0.036 um M1 to M3 track pitch, so every rail stack's M2 pad stands at the same
+# place between two tracks, as at 3.6 um. At 2.4 um two stacks in three stood 3 nm from a track,
+# and signal wires ending on the next track broke the M2 end-of-line keep-out (363 markers in
+# sign-off's routing check).
+set m7_pitch 2.376
+set m7_offset 0.9
 set m6_width 0.032
 set m6_pitch_rows 78
 set rail_width 0.018
