@@ -281,7 +281,7 @@ model properties by name.
        plan's lever, the M6 strap count, moves nothing: the drop lies in the M1 rails and the via
        stacks, since every M7 strap is fed along its length.
      - high
-     - M7 straps at 2.4 um per net (3.6 in 1.3.1), which brings every point of a rail within 1.2 um
+     - M7 straps at 2.376 um per net (3.6 in 1.3.1), which brings every point of a rail within 1.19 um
        of a stack of its net and keeps at least six straps of each net over every macro, with no
        M6 over the STLB macros. The drop is estimated region by region, measured by an own static
        IR estimate on the candidate from placement on, and planned at or below the 1.74% of

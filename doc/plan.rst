@@ -954,8 +954,9 @@ Floorplan
 =========
 
 Release 1.4 takes a smaller outline of the same shape, with the same RTL, clocks, ports and
-targets. The figures of this section are measured on the 1.4 layout (commit 94e87a5, run records
-*Release 1.4 candidate outline* and *Release 1.4 sign-off*), unless they are marked as planned.
+targets. The figures of this section are measured on the 1.4 layout (floorplan of commit 94e87a5, tree
+of a979a92; run records *Release 1.4 candidate outline*, *Release 1.4 clock tree* and *Release
+1.4 sign-off*), unless they are marked as planned.
 The outline of releases 1.0 to 1.3.1 is kept beside them for comparison.
 
 Outline
@@ -984,8 +985,7 @@ the gap behind the two banks and the two bank channels:
 * A bank channel must carry the vertical wires between its macros. The most in any channel of
   1.3.1 were 985 signal wires across the south end of bank 0's channel (M3 415, M5 350, M7 220,
   counted on the final DEF of 1.3.1). The free vertical tracks are M3 (0.036 um pitch, 27.8 per
-  um) and M5 (0.048 um, 20.8 per um) whole and M7 (0.064 um, 15.6 per um) less the 21.3% under its
-  straps at 2.4 um per net, 60.9 tracks per um in all. At 70% of them the channel needs
+  um) and M5 (0.048 um, 20.8 per um) whole and M7 (0.064 um, 15.6 per um) less the 21.5% under its straps at 2.376 um per net, 60.9 tracks per um in all. At 70% of them the channel needs
   985 / (0.7 x 60.9) = 23.1 um, 23.328 um on the grid. The channel's cells (way checks, select
   stage and what the placer adds) need far less: 1,071 um2 in the fullest half of a 24 um
   channel is 62% of its rows.
@@ -1045,8 +1045,7 @@ the aim and 2.1 the core would be about 127.7 x 273.0 um, and the south band's f
 would have to leave the south band, and a unit that leaves moves whole into one channel. The
 MSHR file is the first to move, and at 1,307 um2 it would take the south half of either channel
 from about 54% to over 125% (rows of about 1,760 um2), far over the 80% limit; so the aim is not
-taken. After placement the cells, spares, taps and macros fill 65.6% of the core, and 67.6% on
-the final layout (8,699 um2 of standard cells and 50 um2 of spares).
+taken. After placement the cells, spares, taps and macros fill 65.6% of the core, and 67.5% on the final layout (8,655 um2 of standard cells and 50 um2 of spares).
 
 Regions
 -------
@@ -1136,37 +1135,37 @@ layout with the parked-load buffer moved into the south half of channel 0 (146.3
      - 2,185
      - 931
      - 42.6%
-     - 1,103
-     - 50.5%
+     - 1,093
+     - 50.0%
    * - channel 0 south
      - 1,766
      - 958
      - 54.3%
-     - 1,044
-     - 59.1%
+     - 1,047
+     - 59.3%
    * - channel 0 north
      - 1,730
      - 1,078
      - 62.3%
-     - 1,108
-     - 64.0%
+     - 1,124
+     - 64.9%
    * - channel 1 south
      - 1,728
      - 881
      - 51.0%
-     - 925
-     - 53.5%
+     - 922
+     - 53.3%
    * - channel 1 north
      - 1,693
      - 555
      - 32.8%
-     - 704
-     - 41.5%
+     - 653
+     - 38.6%
    * - south band
      - 6,711
      - 3,607
      - 53.7%
-     - 3,865
+     - 3,867
      - 57.6%
 
 In 1.3.1 the front end, the bank region and the south band were placed at 21.1%, 28.4% and
@@ -1177,7 +1176,7 @@ region check bounds the density. The plan had the MSHR file and the parked-load 
 the south band, and never split across the two channels (R25). They are not placed so, in 1.4 or
 in 1.3.1: on the final layout of 1.3.1 the parked-load buffer had 1,081 of its 2,035 um2 in the
 bank region and 179 in the front end, and the MSHR entries 473 of their 1,302 um2 in the bank
-region. In 1.4 the parked-load buffer has 756 um2 in the north half of channel 0, 460 in the
+region. In 1.4 (the candidate's final layout, whose placement the release keeps) the parked-load buffer has 756 um2 in the north half of channel 0, 460 in the
 front end, 454 in the south band and 364 in the south half of channel 0; the MSHR entries have
 625 um2 in the south band, 398 in channel 0 and 237 in channel 1. Holding both units whole in the
 south band would take about 6,650 um2 of south logic, 9,500 um2 of rows at 70%, and an outline
@@ -1339,7 +1338,8 @@ The grid is built from these layers.
 * M1 rails along the standard-cell rows, 0.018 um wide.
 * Stacked vias from the M1 rails up to M7, at every M7 strap of the rail's net. M2 to M5 carry
   only the landing pads of these stacks.
-* Vertical M7 straps, 0.16 um wide, VDD and VSS alternating every 1.8 um (3.6 um per net). The
+* Vertical M7 straps, 0.16 um wide, VDD and VSS alternating every 1.188 um (2.376 um per net; 3.6 um
+  up to release 1.3.1).
   block pins VDD and VSS are these straps.
 * Horizontal M6 straps at minimum width (0.032 um), each in the middle of a row, one of each
   net every 78 rows (21.06 um), with VDD and VSS 39 rows apart. They mesh the M7 straps and
@@ -1386,8 +1386,8 @@ arrays break the deck's 45 nm V6 spacing (V6.S.1-2-3).
    * - M7
      - vertical
      - 0.16
-     - 3.6
-     - 8 of every 56, about 14%
+     - 2.376 (3.6 up to 1.3.1)
+     - 8 of every 37, about 21% (14% at 3.6 um)
      - 0.288 um at 14.4 um
 
 Landing pads
@@ -1618,6 +1618,32 @@ is at most 16.72 um. With 3.6 + 0.16 um, every macro has at least four straps of
 The M6 straps only tie the M7 straps together, so they are at minimum width and far apart. Each
 runs in the middle of a row, because a strap over a rail would block the rail's stacked vias,
 and the grid generator cannot join a strap and a rail along their length.
+
+Release 1.4 grid
+~~~~~~~~~~~~~~~~
+
+The smaller outline puts more cells in each row (regions at 39 to 65% on the final layout
+against 21 to 41% in 1.3.1), and static drop grows with local current. The drop of 1.3.1 lay in
+the M1 rails and the via stacks, at strong clock buffers between two stacks of their net, and
+sign-off feeds every M7 strap along its length, so more M6 straps would change nothing. The lever
+is the M7 pitch: at 2.376 um per net every point of a rail is within 1.19 um of a stack of its net
+instead of 1.8 um, which takes a third off the rail between a point load and its stack. The
+pitch, its half and the first strap's offset (0.9 um from the core edge) are whole numbers of the
+0.036 um pitch of the M1 to M3 tracks, so every rail stack's M2 pad stands at the same place
+between two tracks, as at 3.6 um. The candidate had 2.4 um, at which two stacks in three stood
+3 nm from a track; signal wires ending on the next track then broke the M2 end-of-line keep-out,
+which the router does not see (363 markers in the first whole sign-off, *Release 1.4 sign-off*). The
+straps stay 0.16 um wide and take about 21% of the M7 tracks. A 16.72 um macro still has at least
+six straps of each net over it, and the grid generator still stops the core grid at the macro
+halos, so no M6 crosses an STLB macro. The chip's share was planned to stay at the 1.26% that
+1.3.1 left it, so the block's drop was planned at or below 1.74%.
+
+The drop was estimated region by region from the 1.3.1 drop map, scaled by each region's density
+and by 2/3 for the shorter rail, and measured with an own static IR estimate on the candidate at
+placement, after the tree and on the final layout (*Release 1.4 candidate outline*). The density
+rule overstates most regions, because the worst point of each is a clock buffer rather than the
+average load; the own estimate, which reads about a third of sign-off's figure, gave 0.55 to 0.62
+times the 1.3.1 drop after the tree and on the final layout.
 
 Measured drop
 -------------
@@ -2039,3 +2065,23 @@ testbench. Nothing at the ports, in the registers or in the views changes.
   values, while the fill is still idle and no enabled macro reads them. A request synchronizer
   whose first stage resets to 0 differs only while a request is still high when the core side
   leaves reset, which the minimum reset length excludes above 938 ps (see `Reset`_).
+
+Release 1.4
+-----------
+
+Release 1.4 is the RTL, function, clocks, ports and targets of release 1.3.1 on a smaller outline
+of the same shape, 37,726 um2 of die against 45,785 um2.
+
+* The outline is derived from the fixed bank band, two channels sized by the vertical wires they
+  must carry, and a south band whose free rows hold its logic at 70%, within a die of at most 2.1
+  high for its width (`Outline`_). The 1.0 rule that sized the core at 52% starting utilization
+  and the bank band at 60% of its height is gone. The starting utilization is 63.4%.
+* The macro backs stand two halos apart, 4.32 um, in the bank row and in the walk cache.
+* Each bank channel is a floorplan region of its own, its south and north halves apart, and every
+  region is held to 80% on the placed and the final layout (`Regions`_).
+* The pins follow a pin plan placed by query, on the same edges as before; the clock and reset
+  stay at mid-height of the west edge among the lookup pins (`Pins`_).
+* The M7 straps stand at 2.376 um per net, on the track grid (`Release 1.4 grid`_).
+* The tree builder's skew bound is 30 ps (60 ps before), which cut the hold buffers from 5,857 to
+  5,094 on the new floorplan (*Release 1.4 clock tree*).
+* The hand-off SDCs come one a mode and corner, each with that corner's reference register.

@@ -8,7 +8,8 @@ the bank band, the channel crossings and the south band at 70%: die 134.352 x 28
 ``make final`` at eight threads in a folder of its own: placement took 24 s and the whole flow
 5.0 minutes. It was judged at placement first and then routed, as below. The outline met the
 die-area goal, the region densities and the grid on the first try, so no second outline was
-derived; the aim of 36,600 um2 is not taken, for the reason given in the specification (the MSHR
+derived. The candidate's M7 straps stood at 2.4 um per net; the release moved them to 2.376 um
+(*Release 1.4 sign-off*) and its tree bound to 30 ps (*Release 1.4 clock tree*), on the same outline. The aim of 36,600 um2 is not taken, for the reason given in the specification (the MSHR
 file would overfill either channel).
 
 .. image:: images/layout_1_3_1_and_1_4.png
