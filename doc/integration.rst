@@ -8,7 +8,8 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.3.1 is the layout of release 1.3 signed off with a corrected testbench, and its views
+Release 1.4 is the block on a smaller outline, and what it changes for the chip is in `Release
+1.4`_ below. Release 1.3.1 is the layout of release 1.3 signed off with a corrected testbench, and its views
 are those of 1.3 (`Release 1.3.1`_ below). Release 1.3 is the 1.0 GHz grade of the block on the
 layout of release 1.2, with the same abstract, and what it changes for the chip is in `Release
 1.3`_ below. Release 1.2 is a respin
@@ -459,6 +460,94 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.4
+===========
+
+Release 1.4 is the same block on a smaller outline of the same shape: the RTL, the function, the
+clocks, the port names, the edges and the port budgets are those of 1.3.1. The die is 134.352 x
+280.800 um (37,726 um2) instead of 152.496 x 300.240 um (45,785 um2), 82.4% of the area, for each
+of the 96 copies. The figures below come from the whole sign-off of the 1.4 layout (*Release 1.4
+sign-off* in the runs) and from ``make views``, ``make views-check``, ``make views-compare`` and
+``make views-report`` on the same build.
+
+What the chip must change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - slot
+     - 134.352 x 280.800 um, long edges west and east, placed as drawn (R0). The origin stays on
+       the 0.432 x 2.16 um grid.
+   * - supply straps
+     - The M7 pins are 0.16 um wide at 2.376 um per net (3.6 um in 1.3.1), 55 VDD straps with left
+       edges at x = 2.980 + 2.376 k um and 54 VSS straps at x = 4.168 + 2.376 k um, from y = 2.15 to
+       278.67 um (views report). The chip's straps over the block must take the same pitch and
+       offset, and must still feed them along their length.
+   * - pin coordinates
+     - Every pin moved; ``stlb.lef`` holds them. On the west edge (M4, 0.192 um pitch) lookup port 2
+       runs from y = 116.80 to 139.64 um, ``core_clk`` and ``core_rst_n`` stand at 140.41 and 140.60
+       um (mid-height), lookup ports 1 and 0 run from 141.37 to 187.84 um, and context,
+       invalidation and flush from 83.92 to 105.23 um. On the east edge (M4, 0.192 um) the AXI read
+       data and address channels run from y = 39.56 to 68.56 um. On the south edge (M5, 0.144 um)
+       the APB group runs from x = 37.02 to 48.83 um and the scan group from 92.51 to 94.81 um. Each
+       group keeps the RTL's port order and its bits in order (Pins in the specification).
+   * - static drop share
+     - The block's own drop is 1.41% on VSS and 0.75% on VDD (1.74% and 1.08% in 1.3.1), so the
+       chip may take 1.59% of the 3% budget (1.26% with 1.3.1).
+   * - clock latency
+     - The mean core_clk register arrival behind the pin is 186.1 ps at SS and 127.9 ps at FF
+       (208.1 and 142.6 ps in 1.3.1), and the model's latency 131.4 to 234.6 ps at SS and 84.3 to
+       173.5 ps at FF (154.1 to 236.8 and 96.3 to 167.6 ps). A chip tree balanced
+       to the 1.3.1 block must be balanced again from the new models.
+   * - hand-off SDCs
+     - One SDC for each mode and corner, ``stlb_func_ss.sdc``, ``stlb_func_ff.sdc``,
+       ``stlb_shift_ss.sdc`` and ``stlb_shift_ff.sdc``, in place of ``stlb_func.sdc`` and
+       ``stlb_shift.sdc``. Each counts its port delays from the register nearest that corner's mean
+       clock arrival; one register for both corners left 1.04 ps between the source and the
+       hand-off port slacks at FF. Read back on the 1.4 netlist and SPEF, each gives every worst
+       slack and every port slack of the source constraints exactly (``make views-check``).
+   * - netlist, SPEF, GDS, timing models
+     - New, from the new placement, tree and routing. Each of the four models stays within
+       0.47 ps of the block at its compared ports (``make views-compare``).
+
+What the chip need not change: the port names and directions, the edge of every interface, the
+pin layers (M4 west and east, M5 south), the clocks and their periods (core_clk at 1,000 ps,
+serving 900 MHz at 1,111 ps, pclk at 10 ns), the port budgets, the reset and scan scheme (8
+chains), and the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3.1
+   * - setup / hold slack, worst over modes and corners
+     - +43.8 ps (SS) / +5.3 ps (FF)
+     - +38.7 / +2.9 ps
+   * - power at TT on the workload (estimate)
+     - 91.7 mW
+     - 91.3 mW
+   * - ``core_clk`` insertion, SS / FF (own clock script)
+     - 262.0 / 180.2 ps
+     - 258.7 / 173.6 ps
+   * - ``core_clk`` skew over the flops, SS / FF
+     - 47.6 / 42.8 ps
+     - 23.6 / 25.7 ps
+   * - ``pclk`` mean register arrival, SS / FF (views report)
+     - 44.4 / 30.0 ps
+     - 43.6 / 29.6 ps
+   * - ``scan_en`` in shift, worst slack at SS / FF (own script)
+     - +167.7 / +63.8 ps
+     - +151.5 / +49.0 ps
+
+Hold inside the block is +5.3 ps at FF. Flat timing at the chip can read a block's hold 4 to
+6 ps worse than the block alone, so the chip should time the block's thinnest hold paths flat.
+
 
 Release 1.3.1
 =============

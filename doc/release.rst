@@ -2,7 +2,8 @@
 Seaside-STLB releases
 =====================
 
-Release 1.3.1 is the current release and the signed-off 1.0 GHz grade, which serves the 900 MHz
+Release 1.4 (commit 0b0fc49) is the current release: release 1.3.1 on a smaller outline, signed off
+at 1.0 GHz (*Release 1.4 sign-off* in the runs). Release 1.3.1 is the signed-off 1.0 GHz grade on the 1.0 outline, which serves the 900 MHz
 part too. It is the layout of release 1.3 signed off with a testbench whose parity search follows
 the clock ratio. Its release commit is 5dc01a0, and ``make signoff`` in a clone at that commit
 rebuilds and signs it off (*Release 1.3.1 rebuild* in the runs). Release 1.3 (commit
@@ -14,6 +15,52 @@ that gates each SRAM's clock and builds the clock tree again, with the function 
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3.1 on a smaller outline of the same shape: 134.352 x 280.800 um
+(37,726 um2, 82.4% of 45,785 um2), with the same RTL, function, clocks, ports, budgets and
+targets. The outline is derived in the specification from the macro arrangement and the region
+sizes; each bank channel is a floorplan region of its own; the pins follow a pin plan on the
+same edges; the M7 straps stand at 2.376 um per net; the tree builder's skew bound is 30 ps; and
+the hand-off SDCs come one a mode and corner. What the chip changes is in *Release 1.4* of the
+integration notes: slot size, pin coordinates, strap pitch, the IR share and the new views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3.1
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed (*Release 1.4 sign-off*, attempt 2, commit 4dcd388, record
+       written)
+     - SIGNOFF PASS, 28 checks passed
+   * - die area, starting utilization
+     - 37,726 um2, 63.4%
+     - 45,785 um2, 51.9%
+   * - setup at SS, hold at FF
+     - +43.8 ps, +5.3 ps
+     - +38.7 ps, +2.9 ps
+   * - power at TT on the workload (estimate)
+     - 91.7 mW
+     - 91.3 mW
+   * - static drop VDD / VSS
+     - 0.75% / 1.41%
+     - 1.08% / 1.74%
+   * - insertion, skew at SS
+     - 262.0 ps, 47.6 ps
+     - 258.7 ps, 23.6 ps
+   * - hold buffers
+     - 5,152
+     - 3,978
+
+Open items: the rebuild of the release commit in a fresh clone and its CI time (started, not
+recorded yet); the MSHR file and parked-load buffer spread over regions by the placer (R25); the
+aim of 36,600 um2 not taken; skew and hold buffers above 1.3.1's. The items of 1.3.1 below stand
+otherwise.
 
 Release 1.3.1
 =============

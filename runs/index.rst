@@ -349,6 +349,46 @@ that sign-off judges.
      - 0
      - 8,304
      - `Release 1.3.1 rebuild <27_release_1_3_1_rebuild.rst>`_
+   * - release 1.4 candidate outline, at placement and routed
+     - 94e87a5
+     - final layout; sign-off slack, electrical, power, IR and grid pass
+     - +30.9
+     - 0
+     - +3.3
+     - 0
+     - not run
+     - 8,699
+     - `Release 1.4 candidate outline <28_release_1_4_candidate_outline.rst>`_
+   * - release 1.4 clock tree, skew bound 60 and 30 ps
+     - a979a92
+     - final layout, own clock script at SS, TT and FF
+     - +25.8 (flow)
+     - 0
+     - +5.7 (flow)
+     - 0
+     - not run
+     - 8,655
+     - `Release 1.4 clock tree <29_release_1_4_clock_tree.rst>`_
+   * - release 1.4, whole sign-off, attempt 1 (straps at 2.4 um)
+     - 8ff0ba3
+     - SIGNOFF FAIL: routing, 363 M2 end-of-line markers
+     - +27.1
+     - 0
+     - +5.2
+     - 0
+     - 0 (363 router rule markers)
+     - 8,515
+     - `Release 1.4 sign-off <30_release_1_4_signoff.rst>`_
+   * - release 1.4, whole sign-off, attempt 2, with the record
+     - 4dcd388
+     - SIGNOFF PASS, 28 checks passed, every own check
+     - +43.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,500
+     - `Release 1.4 sign-off <30_release_1_4_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
