@@ -287,7 +287,7 @@ model properties by name.
        IR estimate on the candidate from placement on, and planned at or below the 1.74% of
        1.3.1.
      - Own static IR at placement, after the tree and on the final layout (``make static-ir``,
-       *Release 1.4 candidate outline*); sign-off's IR check on VDD and VSS, 0.71% and 1.43%
+       *Release 1.4 candidate outline*); sign-off's IR check on VDD and VSS, 0.75% and 1.41%
        (*Release 1.4 sign-off*); the integration notes' IR share.
    * - R24
      - Moving the MSHRs and parked loads to the south ends of the bank channels would fill those
@@ -309,14 +309,14 @@ model properties by name.
        and the front end, in 1.4 as in 1.3.1 (Regions in the specification gives the areas), so the
        plan's "never split" does not hold as written; the timing that it protects is held by class.
      - Placed timing at SS by class: merge and wakeup +62.8 ps (1.3.1 +53.2 ps); sign-off setup
-       +30.9 ps on the whole layout (*Release 1.4 candidate outline*, *Release 1.4 sign-off*).
+       +43.8 ps on the whole layout, merge and wakeup +33.4 ps on the final layout (*Release 1.4 candidate outline*, *Release 1.4 sign-off*).
    * - R26
      - Read literally, the new pin order put ``core_clk`` and ``core_rst_n`` at the south-west
        corner, which adds about 136 um of trunk against 41 ps of insertion margin.
      - medium
      - The clock and reset stay at mid-height of the west edge among the lookup pins.
-     - Own clock script at SS, TT and FF on the final layout: 263.2, 208.1 and 180.9 ps of
-       insertion, SRAM offsets within 6.1 ps at SS (*Release 1.4 sign-off*).
+     - Own clock script at SS, TT and FF on the final layout: 262.0, 207.1 and 180.2 ps of
+       insertion, SRAM offsets within 7.3 ps at SS (*Release 1.4 sign-off*).
    * - R27
      - With the APB logic west of the walk cache, the strip left is under the 7.56 um minimum row
        piece.

@@ -1182,7 +1182,7 @@ front end, 454 in the south band and 364 in the south half of channel 0; the MSH
 south band would take about 6,650 um2 of south logic, 9,500 um2 of rows at 70%, and an outline
 larger than the goal. The paths that the split would slow (merge, wakeup, oldest select) are
 timed by class at placement and at sign-off: the merge and wakeup class has +62.8 ps at placement
-(+53.2 ps in 1.3.1), and the whole layout +30.9 ps at sign-off.
+(+53.2 ps in 1.3.1), and the whole layout +43.8 ps at sign-off (+33.4 ps in merge and wakeup on our extraction).
 
 Spare cells
 -----------
