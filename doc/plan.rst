@@ -1643,7 +1643,10 @@ and by 2/3 for the shorter rail, and measured with an own static IR estimate on 
 placement, after the tree and on the final layout (*Release 1.4 candidate outline*). The density
 rule overstates most regions, because the worst point of each is a clock buffer rather than the
 average load; the own estimate, which reads about a third of sign-off's figure, gave 0.55 to 0.62
-times the 1.3.1 drop after the tree and on the final layout.
+times the 1.3.1 drop after the tree and on the final layout. Sign-off measured 0.75% on VDD and
+1.41% (9.89 mV) on VSS on the release layout (attempt 2 of *Release 1.4 sign-off*), the worst at
+the core_clk root buffer, which the tree builder put in the south half of channel 0, so the
+chip may take 1.59% of the 3%.
 
 Measured drop
 -------------
