@@ -57,8 +57,8 @@ integration notes: slot size, pin coordinates, strap pitch, the IR share and the
      - 5,152
      - 3,978
 
-Open items: the rebuild of the release commit in a fresh clone and its CI time (started, not
-recorded yet); the MSHR file and parked-load buffer spread over regions by the placer (R25); the
+Rebuilt in a fresh clone of 0b0fc49: SIGNOFF PASS in 38.7 minutes, byte-identical (*Release 1.4
+rebuild*). Open items: CI not timed on its own for 1.4; the MSHR file and parked-load buffer spread over regions by the placer (R25); the
 aim of 36,600 um2 not taken; skew and hold buffers above 1.3.1's. The items of 1.3.1 below stand
 otherwise.
 

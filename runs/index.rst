@@ -389,6 +389,16 @@ that sign-off judges.
      - 0
      - 8,500
      - `Release 1.4 sign-off <30_release_1_4_signoff.rst>`_
+   * - release 1.4 rebuild, ``make signoff`` in a fresh clone
+     - 0b0fc49
+     - SIGNOFF PASS, 28 passed, record 19 of 19, every own check
+     - +43.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,500
+     - `Release 1.4 rebuild <31_release_1_4_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
