@@ -521,7 +521,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0 and ignore wr
      - EVENT k
      - RO
      - 0x0
-     - event counter k, for k = 0 to 11, 32 bits, wrapping
+     - event counter k, for k = 0 to 11 (0 to 12 from release 1.6), 32 bits, wrapping
 
 Fields
 ------
@@ -716,6 +716,50 @@ acts may be lost.
    * - 11
      - loads dropped by a flush in the port queues, the lookup stages, the replay lane and the
        parked-load buffer
+   * - 12
+     - lost bank slots (release 1.6), at most one a cycle, see below
+
+Up to release 1.5 the map ends at 0x04C and 0x050 ends with ``pslverr``. Release 1.6 maps
+``EVENT 12`` at 0x050, and 0x054 to 0x05C stay unmapped. No port and no cycle of a lookup, walk,
+invalidation or APB transfer changes.
+
+``EVENT 12`` counts the cycles in which the select stage loses a lookup slot to a bank collision.
+A cycle counts 1 when one bank is free while the other bank passed over at least one candidate
+head in its round robin. A bank is free when a fill, an invalidation or the clear after reset does
+not hold it and it selects nothing. A head is a candidate of a bank when it is valid, its
+``VPN[0]`` names the bank, its port's slot is not taken by a replay and the bank is not held.
+The counter tells software how much of the two-lookups-a-cycle rate its page placement loses to
+collisions. A plain count of the heads passed over would not, since three heads on two banks
+collide at least once in most cycles even when both banks are busy. The cases are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cycle
+     - ``EVENT 12``
+   * - Both banks select a head (spread traffic), whatever heads are passed over
+     - 0
+   * - Every head on one bank, two or three candidates, the other bank not held (collided traffic)
+     - 1
+   * - As above, with the other bank held by a fill, an invalidation or the clear after reset
+     - 0
+   * - Both banks held
+     - 0
+   * - One candidate only, on one bank
+     - 0
+   * - A replay takes a port's slot, so that port's head is no candidate; counts only if another
+       candidate is passed over while the other bank is free
+     - 0 or 1
+   * - No head offered, for example while admission has held every lookup at the ports
+     - 0
+   * - CTRL.CNT_EN clear
+     - not counted
+
+The lost-slot bit is registered beside the select stage and again in the event logic, so the
+counter shows a cycle about three core_clk cycles after it. On the bench's collided phase it reads
+about 1,000 per 1,000 cycles, and about 0 on its spread phase. It is cleared by CLEAR[1] and by a
+core reset, wraps at 32 bits, and ignores writes like the other counters.
 
 Resets at the ports
 ===================

@@ -124,8 +124,16 @@ if {$tree_built && [llength $root_cells] != 1} {
 }
 set root_cell [expr {$tree_built ? [lindex $root_cells 0] : ""}]
 set root_lines {}
+# Optional groups of cells whose worst drop is reported too (IR_GROUPS="label=pattern ..;..")
+set groups [dict create]
+foreach group [split [setting_from_env IR_GROUPS ""] ";"] {
+  if {[string trim $group] eq ""} continue
+  lassign [split $group =] label patterns
+  dict set groups [string trim $label] [string trim $patterns]
+}
 foreach net {VDD VSS} {
   set worst [dict create]
+  set group_worst [dict create]
   set root_drop {}
   set channel [open $reports/static_ir_${checkpoint}_$net.csv r]
   gets $channel
@@ -134,6 +142,14 @@ foreach net {VDD VSS} {
     set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     set region [region_at $regions [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
     if {$inst_name eq $root_cell} { set root_drop [list $drop $x $y] }
+    dict for {label patterns} $groups {
+      foreach pattern $patterns {
+        if {![string match $pattern $inst_name]} continue
+        if {![dict exists $group_worst $label] || [lindex [dict get $group_worst $label] 0] < $drop} {
+          dict set group_worst $label [list $drop $inst_name $x $y]
+        }
+      }
+    }
     foreach key [list all $region] {
       if {$key eq "" || ([dict exists $worst $key] && [lindex [dict get $worst $key] 0] >= $drop)} continue
       dict set worst $key [list $drop $inst_name $x $y]
@@ -145,6 +161,13 @@ foreach net {VDD VSS} {
     lassign $root_drop drop x y
     lappend root_lines [format "%-4s %-16s %8.2f %6.2f%% %8s  %-40s (%.3f, %.3f)" $net "clock root" [expr {1e3 * $drop}] \
       [expr {100 * $drop / $supply}] "" $root_cell $x $y]
+  }
+  foreach label [dict keys $groups] {
+    if {![dict exists $group_worst $label]} { error "static_ir: no $net pin read for the cells of $label" }
+    lassign [dict get $group_worst $label] drop inst_name x y
+    set region [region_at $regions [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    lappend root_lines [format "%-4s %-16s %8.2f %6.2f%% %8s  %-40s (%.3f, %.3f) in %s" $net $label [expr {1e3 * $drop}] \
+      [expr {100 * $drop / $supply}] "" $inst_name $x $y $region]
   }
   foreach key [list all {*}[dict keys $regions]] {
     if {![dict exists $worst $key]} { error "static_ir: no $net pin read in [expr {$key eq "all" ? "the block" : $key}]" }
