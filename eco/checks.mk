@@ -4,7 +4,7 @@ ECO_CHECK_STEPS := eco-check-layers eco-clock-report eco-utilization eco-check-s
 	eco-scan-sim eco-xcheck eco-hold-buffers eco-static-ir eco-path-classes eco-equivalence
 ECO_IR_GROUPS := new cells=eco16_* u_arbiter.lost_slot* u_events.step_q?7?* u_events.g_counter?12?*;clock leaves=clkbuf_leaf_*_clock_trunk
 
-.PHONY: eco-checks eco-layout-present eco-views $(ECO_CHECK_STEPS)
+.PHONY: eco-checks eco-layout-present eco-views eco-images $(ECO_CHECK_STEPS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 eco-checks: eco-layout-present
@@ -69,3 +69,11 @@ eco-equivalence: eco-layout-present
 eco-views: eco-layout-present
 	@$(MAKE) --no-print-directory views views-check views-compare views-report SYNTH_DIR=$(ECO) VIEWS_NEEDS=
 	@cmp $(RESULTS)/views/stlb.lef $(ECO)/views/stlb.lef && echo "eco-views: abstract LEF byte-identical to 1.5's"
+
+# The ECO layout's picture with its new cells marked, for the run record
+eco-images: eco-layout-present
+	python3 eco/new_cells.py $(RESULTS)/final.v $(ECO)/final.v > $(ECO)/reports/eco_cells.txt
+	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture.log 2>&1 || { tail -5 $(ECO)/logs/picture.log; exit 1; }
+	python3 eco/mark_cells.py $(ECO)/final.def $(ECO)/reports/eco_cells.txt $(ECO)/reports/final.png $(ECO)/reports/eco.png
+	convert $(ECO)/reports/eco.png -resize 450x -colors 64 runs/images/eco_1_6.png

@@ -36,6 +36,10 @@ signoff_verdict() {
 
 mkdir -p build/ci
 step function signoff_verdict signoff/stlb.toml build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+# Release 1.6: the patches still apply to the 1.5 sources, and the patched bench passes on the
+# patched RTL
+step eco-patches make eco-src
+step eco-function signoff_verdict signoff/stlb_eco.toml build/ci/eco_function --only "${CI_ECO_CHECKS:-design,bench}"
 step flow make place-global
 step floorplan make check-floorplan
 step equivalence make equivalence EQUIV_NETLIST=build/stlb/4_1_global.v
