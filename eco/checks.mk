@@ -1,10 +1,10 @@
 # Own checks on the release 1.6 ECO layout, each run on the layout in $(ECO) as it stands
 
 ECO_CHECK_STEPS := eco-check-layers eco-clock-report eco-utilization eco-check-scan eco-vt-share eco-scan-enable \
-	eco-scan-sim eco-xcheck eco-hold-buffers eco-static-ir eco-path-classes eco-equivalence
+	eco-scan-sim eco-xcheck eco-hold-buffers eco-static-ir eco-path-classes eco-select-paths eco-equivalence
 ECO_IR_GROUPS := new cells=eco16_* u_arbiter.lost_slot* u_events.step_q?7?* u_events.g_counter?12?*;clock leaves=clkbuf_leaf_*_clock_trunk
 
-.PHONY: eco-checks eco-layout-present eco-views eco-images $(ECO_CHECK_STEPS)
+.PHONY: eco-checks eco-layout-present eco-views eco-images eco-select-paths $(ECO_CHECK_STEPS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 eco-checks: eco-layout-present
@@ -77,3 +77,14 @@ eco-images: eco-layout-present
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture.log 2>&1 || { tail -5 $(ECO)/logs/picture.log; exit 1; }
 	python3 eco/mark_cells.py $(ECO)/final.def $(ECO)/reports/eco_cells.txt $(ECO)/reports/final.png $(ECO)/reports/eco.png
 	convert $(ECO)/reports/eco.png -resize 450x -colors 64 runs/images/eco_1_6.png
+
+# Worst setup paths of the select stage at the ECO placement and on the final layout, beside 1.5's
+eco-select-paths: eco-layout-present
+	@mkdir -p $(ECO)/reports/release_1_5
+	RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=$(abspath $(ECO))/reports/release_1_5 SELECT_CHECKPOINT=final \
+	  $(PNR_RUN) eco/select_paths.tcl > $(ECO)/logs/select_paths_1_5.log 2>&1 || { tail -20 $(ECO)/logs/select_paths_1_5.log; exit 1; }
+	@for checkpoint in 8_eco_place final; do \
+	  RESULTS_DIR=$(abspath $(ECO)) SELECT_CHECKPOINT=$$checkpoint $(PNR_RUN) eco/select_paths.tcl \
+	    > $(ECO)/logs/select_paths_$$checkpoint.log 2>&1 || { tail -20 $(ECO)/logs/select_paths_$$checkpoint.log; exit 1; }; \
+	done
+	@cat $(ECO)/reports/release_1_5/select_paths_final.txt $(ECO)/reports/select_paths_8_eco_place.txt $(ECO)/reports/select_paths_final.txt

@@ -19,6 +19,14 @@ file mkdir $reports
 set log [open $reports/eco_layout.txt w]
 proc note {text} { puts $::log $text; puts $text; flush $::log }
 proc pin_pattern {name} { string map {[ \\[ ] \\]} $name }
+# The database keeps a bit select inside an instance name escaped (u_x\[3\]), as synthesis wrote
+# the flat names, so the new registers and gate are named the same way.
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+  return $inst
+}
 
 # Start cells, their places and wires
 remove_fillers
@@ -112,7 +120,7 @@ proc resolve {spec} {
     }
     pin {
       set slash [string last / $spec]
-      set inst [$::block findInst [string range $spec 4 $slash-1]]
+      set inst [find_inst [string range $spec 4 $slash-1]]
       if {$inst eq "NULL"} { error "eco: no cell for $spec" }
       set iterm [$inst findITerm [string range $spec $slash+1 end]]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $spec" }
@@ -149,12 +157,12 @@ foreach line $lines {
   switch -- [lindex $fields 0] {
     cell { lappend new_insts [odb::dbInst_create $block [master_of [lindex $fields 2]] [lindex $fields 1]] }
     flop {
-      set inst [odb::dbInst_create $block [master_of [scan_twin [lindex $fields 2]]] [lindex $fields 1]]
+      set inst [odb::dbInst_create $block [master_of [scan_twin [lindex $fields 2]]] [db_name [lindex $fields 1]]]
       lappend new_insts $inst
       lappend new_flops $inst
     }
     gate {
-      set inst [odb::dbInst_create $block [$sibling getMaster] [lindex $fields 1]]
+      set inst [odb::dbInst_create $block [$sibling getMaster] [db_name [lindex $fields 1]]]
       lappend new_insts $inst
       lappend new_gates $inst
     }
@@ -165,7 +173,7 @@ foreach line $lines {
   set fields [split $line \t]
   switch -- [lindex $fields 0] {
     pin - rewire {
-      set inst [$block findInst [lindex $fields 1]]
+      set inst [find_inst [lindex $fields 1]]
       if {$inst eq "NULL"} { error "eco: no cell [lindex $fields 1]" }
       connect $inst [lindex $fields 2] [lindex $fields 3]
     }
@@ -174,7 +182,7 @@ foreach line $lines {
 foreach line $lines {
   set fields [split $line \t]
   if {[lindex $fields 0] ne "remove"} continue
-  set inst [$block findInst [lindex $fields 1]]
+  set inst [find_inst [lindex $fields 1]]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $fields 2]} {
     error "eco: cell [lindex $fields 1] ([lindex $fields 2]) to remove is not in the database as listed"
   }
