@@ -2221,3 +2221,49 @@ are those of 1.4.
   repairs hold to a margin of 7 ps.
 * The scan chains are stitched again by clock leaf after the tree, and the chain checks and the
   scan shift simulation read the final netlist (`Clock gating and scan`_).
+
+Release 1.6
+-----------
+
+Release 1.6 adds one event counter, ``EVENT 12`` at 0x050, which counts lost bank slots (see
+*Seaside-STLB ports and registers*, Event counters). The throughput target counts two lookups a
+cycle when requests spread over the banks and one when they collide, and software had nothing to
+read that shows how much its page placement loses to collisions. A count of the heads that a
+bank's round robin passes over does not serve, because three heads on two banks collide in most
+cycles even when both banks are busy, so it reads about one a cycle on any traffic (R36). The
+counter counts a cycle in which one bank is free, not held and selecting nothing, while the other
+passed over a candidate. It reads about 1,000 per 1,000 cycles on the bench's collided phase and
+about 0 on its spread phase. The lost-slot bit is registered beside the arbiter, then in a step
+register of the event logic like the other events, and the counter has its own clock gate. 0x054
+to 0x05C stay unmapped, and no port or cycle of a lookup, walk, invalidation or APB transfer
+changes.
+
+Release 1.5 was the tape-out candidate, so the change was built as an all-layer ECO on its final
+database and the 1.5 RTL, bench and flow were left as they are. The RTL and bench changes are
+patches (``eco/rtl.patch``, ``eco/tb.patch``) applied to a copy in the build folder, and they
+roll into the sources at the next respin.
+
+* The patch is computed by register cone (*Release 1.6 patch by register cone* in the runs). The
+  patched RTL is synthesized with the release script, both synthesized netlists are cut at their
+  registers, and every register's next state is compared, with the equivalence checker proving
+  what is not the same structure. 39 registers are new and 33 change (the read data and error
+  flag of the register file). Their cones, down to registers and ports, are copied into the 1.5
+  final database, 543 cells, and the 279 cells that the old read mux leaves without a load are
+  removed.
+* Every start cell is locked. The new cells are placed at the centre of what they connect to,
+  spread by global placement of the new cells alone and legalized. The new gate takes the cell of
+  the counter gate whose arrival comes nearest the mean of the twelve and is fed from its tree
+  net. The ungated new flops join the leaf of the nearest flop whose leaf has no gate, every new
+  scan-enable pin takes the ``scan_en`` leaf net of its neighbours, and the new flops join chain
+  2 beside flops of the same leaf. Repair runs in both modes with the start cells held, the skew
+  trim and SRAM tap trim run again on the extracted wires (keeping each cell's width), and the
+  cells and places of 1.5 stay (*Release 1.6 ECO layout*).
+* The ECO has its own sign-off configuration with a frozen table against the 1.5 database, whose
+  exceptions name the removed cells, the new registers and gate and the trimmed tree cells, and
+  whose bounds on added and resized cells and rerouted nets come from the trial ECO run with 10%
+  more (*Release 1.6 trial ECO runs and the frozen bounds*).
+
+It was checked by the patched bench on the patched RTL, with directed cases for the counter read
+against the reference model in eight of the twelve runs (the patched bench fails on the 1.5 RTL),
+by equivalence of the ECO netlist with the patched RTL, by the own checks on the ECO layout, and
+by the whole sign-off of the ECO configuration (*Release 1.6 sign-off*).

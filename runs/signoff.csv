@@ -20,16 +20,16 @@ stlb_eco,bench_collide_lookups_per_kcycle,1000
 stlb_eco,bench_hit_latency_cycles,4
 stlb_eco,bench_spread_lookups_per_kcycle,2000
 stlb_eco,bench_walks_in_flight_pct,100
-stlb_eco,cell_area_um2,8408.26
-stlb_eco,core_area_um2,43848.2
-stlb_eco,die_area_um2,45785.4
-stlb_eco,excepted_endpoints,328
+stlb_eco,cell_area_um2,8225.77
+stlb_eco,core_area_um2,35951.2
+stlb_eco,die_area_um2,37726
+stlb_eco,excepted_endpoints,204
 stlb_eco,exceptions,5
-stlb_eco,hold_slack_ns,0.00629
-stlb_eco,max_delays_ns,1.111
-stlb_eco,period_ns,1.111
-stlb_eco,power_mw,122.405
-stlb_eco,setup_slack_ns,0.035898
-stlb_eco,synth_cells,43580
-stlb_eco,timed_endpoints,50342
-stlb_eco,wire_length_um,598602
+stlb_eco,hold_slack_ns,0.009375
+stlb_eco,max_delays_ns,1
+stlb_eco,period_ns,1
+stlb_eco,power_mw,91.0162
+stlb_eco,setup_slack_ns,0.015941
+stlb_eco,synth_cells,43480
+stlb_eco,timed_endpoints,50365
+stlb_eco,wire_length_um,649732
