@@ -62,8 +62,7 @@ eco-path-classes: eco-layout-present
 
 # The ECO netlist against the patched RTL
 eco-equivalence: eco-layout-present
-	@$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json \
-	  EQUIV_NETLIST=$(ECO)/final.v EQCHECK_DIR=$(ECO)/eqcheck
+	@$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json EQUIV_NETLIST=$(ECO)/final.v
 
 # Hand-off views of the ECO layout, read back as for 1.5, and its abstract against 1.5's
 eco-views: eco-layout-present
