@@ -14,7 +14,9 @@ the release 1.3 sign-off and the work on its fix brought out. Rows R23 to R30 ar
 a review of the release 1.4 area recovery against the requirements, the plan and the design as
 built, by a reviewer who had no part in it (*Release 1.4 area recovery* of the plan review). Rows R31
 to R35 are the findings of the same kind of review of the release 1.5 clock structure (*Release
-1.5 clock structure* of the plan review). Each fix is part of
+1.5 clock structure* of the plan review). Rows R36 to R40 are the findings of the same kind of
+review of the release 1.6 functional ECO (*Release 1.6 functional ECO* of the plan review). Each
+fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -393,6 +395,56 @@ model properties by name.
        drop at the root is estimated at the tree stage and held before routing.
      - Own estimate at the tree stage: 0.54 and 0.90 mV at the new root against 1.75 and 3.38 mV at
        the 1.4 root; sign-off IR on VDD and VSS (*Release 1.5 sign-off*).
+   * - R36
+     - Counting every head that a bank's round robin passes over reads about 1 a cycle on the
+       bench's spread phase, where nothing is lost, and about 2 on its collided phase, so no
+       page placement reads below 1 a cycle and software learns nothing.
+     - high
+     - ``EVENT 12`` counts lost bank slots, 1 in a cycle in which one bank is free while the other
+       passed over a candidate.
+     - Patched bench, eight runs, each read against the reference model: spread 0 to 2 per run and
+       collide 1,105 exactly, fills and an invalidation holding a bank, a replay's slot, admission
+       holding every head, CNT_EN off and on, CLEAR[1] in mid-count, each reset alone. A counter
+       of every head passed over read 1,102 on the spread phase and failed (*Release 1.6
+       sign-off*).
+   * - R37
+     - A copied cone reaches the ``scan_en`` port net, ahead of its port buffer, delay cells and
+       tree, and the ECO's functional hold repair never sees the shift path.
+     - high
+     - Every new scan-enable pin takes the leaf net of its neighbours; hold is repaired and
+       ``scan_en`` timed in the shift mode too.
+     - All 40 new scan-enable pins on leaf nets of the tree, none on the port net (ECO stage
+       report); hold repaired in both modes; own ``scan_en`` script +182.3 / +70.6 ps at SS / FF
+       with a slew of 254.1 ps; sign-off hold +9.4 ps in both modes; scan shift simulation on the
+       ECO netlist passes (*Release 1.6 ECO layout*, *Release 1.6 sign-off*).
+   * - R38
+     - The skew has 2.3 ps of margin and the SRAM offsets 9.5 ps; the reroute moves tree wires,
+       the plan forbade the trims, and a copied gate is the wrapper's small cell.
+     - high
+     - The new gate takes its siblings' cell; the skew trim and SRAM tap trim run again after the
+       reroute; every changed tree cell is named in the frozen exceptions.
+     - Gate ``ICGx8DC_ASAP7_75t_SL`` as its sibling; skew 22.0 / 21.9 / 24.8 ps at SS / TT / FF,
+       insertion 250.8 ps, SRAM offsets within 1.6 ps at SS (own clock script); frozen clock tree
+       with 96 listed changes, every name matched (*Release 1.6 sign-off*).
+   * - R39
+     - Bounds on added cells and rerouted nets fixed before a run fail on the hold buffers and the
+       router's moves, and the patch is larger than planned.
+     - medium
+     - Cells moved 0 and removed from the patch list; added, resized and rerouted from a trial
+       run with a stated margin; budget corrected.
+     - Patch by register cone: 543 added, 279 removed (*Release 1.6 patch by register cone*);
+       trial bounds 780, 62 and 2,115 from 711, 56 and 1,923 (*Release 1.6 trial ECO runs and the
+       frozen bounds*); sign-off goals met with 0 moved and 279 removed.
+   * - R40
+     - The 1.5 worst VDD drop sits 0.02 mV under its target at a leaf near the root, and the
+       lost-slot cone lands beside the arbiter in the same strip.
+     - medium
+     - The target is 1.5's drop in mV on each net, or a new chip share within 3%; the own
+       estimate runs at the ECO placement and reports the new front-end cells and the root's
+       leaves.
+     - Own estimate at the ECO placement: 0.72 mV at the worst new cell, 1.86 mV at the worst
+       clock leaf (1.79 mV on 1.5). Sign-off: 5.64 mV on VDD and 4.62 mV on VSS (5.65 and 4.62 mV
+       in 1.5), so the chip's share stays 2.19% (*Release 1.6 sign-off*).
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

@@ -8,8 +8,11 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.5 is the block of release 1.4 with a new clock tree and scan order, in the same slot
-with the same abstract, and what it changes for the chip is in `Release 1.5`_ below. Release 1.4
+Release 1.6 is the block of release 1.5 with one more event counter, built as an ECO on the 1.5
+layout in the same slot with the same abstract, and what it changes for the chip and for software
+is in `Release 1.6`_ below. Release 1.5 is the block of release 1.4 with a new clock tree and scan
+order, in the same slot with the same abstract, and what it changes for the chip is in `Release
+1.5`_ below. Release 1.4
 is the block on a smaller outline, and what it changes for the chip is in `Release 1.4`_ below. Release 1.3.1 is the layout of release 1.3 signed off with a corrected testbench, and its views
 are those of 1.3 (`Release 1.3.1`_ below). Release 1.3 is the 1.0 GHz grade of the block on the
 layout of release 1.2, with the same abstract, and what it changes for the chip is in `Release
@@ -461,6 +464,71 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.6
+===========
+
+Release 1.6 adds ``EVENT 12``, a count of lost bank slots, at 0x050 (see *Seaside-STLB ports and
+registers*). It was built as an all-layer ECO on the 1.5 final database: 711 cells were added in
+free sites, 279 removed, no cell of 1.5 moved, and the router rerouted the nets that the change
+touched (*Release 1.6 ECO layout* in the runs). The abstract LEF ``stlb.lef`` is byte-identical to
+1.5's. The figures below come from the whole sign-off of the ECO configuration (*Release 1.6
+sign-off*) and from ``make eco-views`` on the same build.
+
+What the chip must take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - netlist, DEF, GDS, SPEF
+     - New, from the ECO.
+   * - timing models
+     - The four Liberty models are new. Each stays within 0.33 ps of the block at its compared
+       ports (``make eco-views``).
+   * - hand-off SDCs
+     - New files of the same names and budgets. Each names the register nearest the new mean
+       clock arrival as the reference of its port delays, so the lines differ.
+   * - register map, for software
+     - ``EVENT 12`` at 0x050 counts the cycles in which one bank is free while the other passes
+       over a lookup, at most one a cycle. It counts while CTRL.CNT_EN is set, clears with
+       CLEAR[1] and a core reset, wraps at 32 bits and ignores writes. A read of 0x050 no longer
+       ends with ``pslverr``; 0x054 to 0x05C still do.
+
+What holds from 1.5: the slot (134.352 x 280.800 um), every pin and its layer, the M7 supply
+straps and their offsets, the port names and budgets, the clocks and their periods, the reset and
+scan scheme (8 chains, the same scan ports), and every other register and function. The clock
+latency holds: the mean core_clk register arrival behind the pin is 195.3 ps at SS and 131.8 ps
+at FF, against 194.8 and 131.6 ps in the 1.5 views of the same report, and the model's latency is
+150.4 to 229.8 ps at SS and 93.6 to 157.0 ps at FF. The static drop share holds: the block's
+drop is 5.64 mV on VDD (0.81%) and 4.62 mV on VSS (0.66%), against 5.65 and 4.62 mV in 1.5, so the
+chip may still take 2.19% of the 3% budget. The functional SS model leaves 64.8 ps of hold room
+at the lookup inputs against the mean arrival (50.1 ps in the 1.5 views of the same report).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.6
+     - Release 1.5
+   * - setup / hold slack, worst over modes and corners
+     - +15.9 ps (SS) / +9.4 ps (FF)
+     - +27.6 / +8.8 ps
+   * - power at TT on the workload (estimate), clock power
+     - 91.0 mW, 3.38 mW
+     - 91.5 mW, 3.37 mW
+   * - ``core_clk`` insertion, SS / FF (own clock script)
+     - 250.8 / 165.6 ps
+     - 249.8 / 165.6 ps
+   * - ``core_clk`` skew over the flops, SS / FF
+     - 22.0 / 24.8 ps
+     - 22.7 / 24.8 ps
+   * - ``scan_en`` in shift, worst slack at SS / FF (own script)
+     - +182.3 / +70.6 ps
+     - +182.3 / +70.6 ps
 
 Release 1.5
 ===========

@@ -2,9 +2,12 @@
 Seaside-STLB releases
 =====================
 
-Release 1.5 (commit aeed08d) is the current release: release 1.4 with a clock tree built
+Release 1.6 (commit d8472a7) is the current release: release 1.5 with one more event counter,
+``EVENT 12`` (lost bank slots), built as an all-layer ECO on the 1.5 final database and signed off
+at 1.0 GHz (*Release 1.6 sign-off* in the runs). ``make signoff`` at that commit rebuilds and signs
+off both 1.5 and 1.6. Release 1.5 (commit aeed08d) is release 1.4 with a clock tree built
 again for its outline and the scan chains ordered by clock leaf, signed off at 1.0 GHz
-(*Release 1.5 sign-off* in the runs). Release 1.4 (commit 0b0fc49) is release 1.3.1 on a
+(*Release 1.5 sign-off*). Release 1.4 (commit 0b0fc49) is release 1.3.1 on a
 smaller outline, signed off at 1.0 GHz (*Release 1.4 sign-off*). Release 1.3.1 is the signed-off 1.0 GHz grade on the 1.0 outline, which serves the 900 MHz
 part too. It is the layout of release 1.3 signed off with a testbench whose parity search follows
 the clock ratio. Its release commit is 5dc01a0, and ``make signoff`` in a clone at that commit
@@ -17,6 +20,63 @@ that gates each SRAM's clock and builds the clock tree again, with the function 
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.6
+===========
+
+Release 1.6 adds ``EVENT 12`` at 0x050, which counts the cycles in which one bank is free while the
+other passes over a lookup (*Revision 1.6* in the specification, and *Seaside-STLB ports and
+registers*). The 1.5 RTL, bench and flow stay as they are. The RTL and bench changes are patches
+in ``eco/``, the patch is computed by register cone, and the ECO stage builds it into the 1.5
+final database with every 1.5 cell locked. What the chip and software change is in *Release 1.6*
+of the integration notes: new netlist, DEF, GDS, SPEF, models and SDCs, and the register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6
+     - Release 1.5
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed (*Release 1.6 sign-off*, attempt 2, commit 15e12c0, record
+       written)
+     - SIGNOFF PASS, 28 checks passed
+   * - cells against 1.5 (frozen)
+     - 711 added, 279 removed, 56 resized, 0 moved, 1,923 nets rerouted
+     -
+   * - setup at SS, hold at FF
+     - +15.9 ps, +9.4 ps
+     - +27.6 ps, +8.8 ps
+   * - power at TT on the workload (estimate)
+     - 91.0 mW
+     - 91.5 mW
+   * - static drop VDD / VSS
+     - 5.64 / 4.62 mV
+     - 5.65 / 4.62 mV
+   * - insertion, skew at SS (own clock script)
+     - 250.8 ps, 22.0 ps
+     - 249.8 ps, 22.7 ps
+   * - SRAM clock offsets at SS
+     - within 1.6 ps of 50 ps
+     - within 5.5 ps
+   * - hold buffers
+     - 1,301 (168 new)
+     - 1,133
+
+Open in release 1.6:
+
+* Four path classes end more than 10 ps below 1.5 (other registers -36.8 ps on the new counter,
+  bank and fill -22.8, SRAM gate enables -13.0, merge and wakeup -11.1), and the select stage's
+  start registers lost 13 to 91 ps, each with positive slack. The reasons are in *Release 1.6 ECO
+  layout*. A buffer in front of each new branch on the select stage's registers was not tried.
+* All 39 new flops joined chain 2, which holds 1,360 flops against 1,308 to 1,329 on the others;
+  the balance rule holds, but the flops were not spread.
+* The own static IR estimate spreads activity evenly, so it cannot see the lost-slot cone
+  switching every cycle; sign-off's drop on VDD is 0.01 mV under 1.5's.
+* A mutant that drops the lost-slot register's reset cannot be caught by a bench whose resets
+  last 32 cycles, and the counter's wrap is not reached in simulation.
+* The items of 1.5 below stand.
 
 Release 1.5
 ===========

@@ -120,3 +120,20 @@ Release 1.5 added these.
    * - drop at the clock root (``scripts/static_ir.tcl``)
      - the 1.4 placement, where the pin still drives every sink, with the root line required
      - ``the core_clk pin drives 1945 cells, not one root``, exit 1 (placements now skip the line)
+
+Release 1.6 added these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - next-state comparison of the ECO patch (``eco/patch_cones.py``)
+     - the patched synthesis with one walker gate (``u_walker._05419_``) turned from AND2 into OR2
+     - 185 registers that differ instead of 33, every added one in the walker
+       (``u_walker.u_axi_read.axi_araddr[10]$_DFF_P_`` and others)
+   * - cell groups of the static IR estimate (``IR_GROUPS``)
+     - the ECO placement written before its new cells had supply pins connected
+     - ``no VDD pin read for the cells of new cells``, exit 1

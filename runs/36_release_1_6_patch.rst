@@ -104,6 +104,6 @@ Checks
 ------
 
 The patched netlist was proved against the patched RTL by ``make eco-equivalence`` once the layout
-was built (*Release 1.6 ECO layout*). The comparison itself was seen to report a difference: the
-33 registers above, which are the ones the RTL change touches. It was not run on a netlist with a
-planted fault beyond that.
+was built (*Release 1.6 ECO layout*). The comparison was also run once on a bad input: the patched
+synthesis with one walker gate turned from AND2 into OR2. It reported 185 registers that differ
+instead of 33, the added ones all in the walker (*Own checks seen to fail*).

@@ -2,8 +2,10 @@ Release 1.6 ECO layout
 ======================
 
 The ECO layout is run 6 of *Release 1.6 trial ECO runs*, built by ``make eco-layout`` at commit
-53d7883 into ``build/eco``, and judged by ``make eco-checks`` (12 own checks, all passed) and
-``make eco-views`` at the same commit. The 1.5 database it starts from is the one that was signed
+53d7883 and built again at 15e12c0, where the 40 new registers and gate take the database's form
+of their names (*Release 1.6 sign-off*, attempt 1). The ECO stage's figures and every own-check
+figure below are the same in both builds. It was judged by ``make eco-checks`` (13 own checks, all passed) and ``make
+eco-views`` at 15e12c0 into ``build/eco``. The 1.5 database it starts from is the one that was signed
 off and rebuilt byte for byte (*Release 1.5 rebuild*).
 
 .. image:: images/eco_1_6.png

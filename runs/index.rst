@@ -499,6 +499,46 @@ that sign-off judges.
      - 0
      - 8,178
      - `Release 1.5 rebuild <35_release_1_5_rebuild.rst>`_
+   * - release 1.6 patch by register cone
+     - 53d7883
+     - patch list
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 543 cells added, 279 removed
+     - `Release 1.6 patch by register cone <36_release_1_6_patch.rst>`_
+   * - release 1.6 trial ECO runs 1 to 5 (failed) and 6, frozen bounds
+     - 53d7883
+     - ECO layout
+     - +0.6 (run 6, own extraction)
+     - 0
+     - +9.7
+     - 0
+     - 0 (router)
+     - 711 cells added
+     - `Release 1.6 trial ECO runs and the frozen bounds <37_release_1_6_trial_eco.rst>`_
+   * - release 1.6 ECO layout, own checks and views
+     - 15e12c0
+     - GDS
+     - +0.6 (own extraction)
+     - 0
+     - +9.7
+     - 0
+     - 0 (router)
+     - 711 cells added
+     - `Release 1.6 ECO layout <38_release_1_6_eco_layout.rst>`_
+   * - release 1.6 sign-off, attempt 1 (stopped on parasitics) and attempt 2
+     - 15e12c0
+     - SIGNOFF PASS, 29 passed, record written
+     - +15.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,226
+     - `Release 1.6 sign-off <39_release_1_6_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
