@@ -64,6 +64,9 @@ of the integration notes: new netlist, DEF, GDS, SPEF, models and SDCs, and the 
      - 1,301 (168 new)
      - 1,133
 
+Rebuilt in a fresh clone of d8472a7 with 1.5: both SIGNOFF PASS in 76.1 minutes, byte-identical
+but for the GDS header dates (*Release 1.6 rebuild*).
+
 Open in release 1.6:
 
 * Four path classes end more than 10 ps below 1.5 (other registers -36.8 ps on the new counter,

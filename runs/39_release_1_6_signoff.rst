@@ -76,6 +76,33 @@ head passed over, the counter a cycle early or late) were each caught by at leas
 spread phase read 1,102 instead of 2 when every passed-over head counted. Sign-off's mutant draw
 put no mutant in the new lines.
 
+Existing bench lines that the patch changes
+-------------------------------------------
+
+``eco/tb.patch`` adds the reference model of the counter (``lost_slot_model``, which follows the
+port queues' heads, the grants, the replays and the round robin from the ports alone) and the
+directed cases, and changes eight existing lines of the 1.5 bench. Each held 0x050 as unmapped or
+counted twelve counters, and now counts ``EVENT_COUNTERS`` (13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Change and reason
+   * - ``workload``
+     - the reads of every counter under the power mix take ``EVENT 12`` too
+   * - counter check (two lines)
+     - the array of counter values and the loop that reads them hold 13 counters
+   * - ``apb`` (three lines)
+     - ``EVENT 12`` must read 0 after reset and after CLEAR[1] like the others; the unmapped list
+       drops 0x050 and gains 0x054, 0x058 and 0x05C, which must still end with ``pslverr``
+   * - ``reset_core``
+     - a core reset must clear ``EVENT 12`` too
+   * - ``random``
+     - the random counter reads may pick ``EVENT 12``, which also moves the random draws that
+       follow, so the run takes another path than 1.5's with the same seed
+
 Against 1.5
 -----------
 

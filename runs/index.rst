@@ -539,6 +539,15 @@ that sign-off judges.
      - 0
      - 8,226
      - `Release 1.6 sign-off <39_release_1_6_signoff.rst>`_
-
+   * - release 1.6 rebuild, ``make signoff`` in a fresh clone (1.5 and 1.6)
+     - d8472a7
+     - SIGNOFF PASS for both, 28 and 29 passed, record 19 of 19 each, every own check
+     - +15.9 (1.6)
+     - 0
+     - +9.4 (1.6)
+     - 0
+     - 0
+     - 8,226
+     - `Release 1.6 rebuild <40_release_1_6_rebuild.rst>`_
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
