@@ -143,6 +143,7 @@ module stlb
   logic [NUM_PORTS-1:0][1:0]          queue_occupancy;
   logic [NUM_PORTS-1:0][1:0]          queue_flush_drops;
   logic                               admit;
+  logic                               lost_slot;
   logic                               accept_enable;
   logic                               clear_busy;
 
@@ -234,7 +235,8 @@ module stlb
     .queue_ready       (req_ready),
     .read_busy         (rd_valid),
     .resolve_busy      (rs_busy),
-    .admit             (admit)
+    .admit             (admit),
+    .lost_slot         (lost_slot)
   );
 
   // banks
@@ -573,7 +575,8 @@ module stlb
   );
 
   // registers
-  localparam int NUM_EVENTS = 12;
+  // Release 1.6 adds EVENT 12, lost bank slots, at 0x050.
+  localparam int NUM_EVENTS = 13;
 
   logic                               apb_request;
   logic                               apb_request_write;
@@ -686,6 +689,7 @@ module stlb
     .ev_invalidate  (ev_invalidate),
     .ev_replay      (ev_replay),
     .ev_flush_drop  (flush_drops),
+    .ev_lost_slot   (lost_slot),
     .event_count    (event_count)
   );
 

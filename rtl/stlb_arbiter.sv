@@ -4,6 +4,10 @@
 // takes its port's slot, and a bank that a fill, an invalidation or the
 // post-reset clear holds selects nothing. Admission keeps the parked-load
 // buffer able to take every lookup that is inside the block or may enter it.
+//
+// Release 1.6: lost_slot is 1 in the cycle after one in which one bank was
+// free (not held, selecting nothing) while the other bank passed over at
+// least one candidate head in its round robin. EVENT 12 counts it.
 module stlb_arbiter
   import stlb_pkg::*;
 (
@@ -37,7 +41,10 @@ module stlb_arbiter
   input  logic [NUM_PORTS-1:0]                 queue_ready,
   input  logic [NUM_BANKS-1:0]                 read_busy,
   input  logic [NUM_BANKS-1:0]                 resolve_busy,
-  output logic                                 admit
+  output logic                                 admit,
+
+  // lost bank slot, registered (EVENT 12)
+  output logic                                 lost_slot
 );
 
   logic [NUM_PORTS-1:0] port_free;
@@ -49,6 +56,8 @@ module stlb_arbiter
 
   // per-bank round robin
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] grant;
+  logic [NUM_BANKS-1:0]                bank_free;
+  logic [NUM_BANKS-1:0]                passed_over;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [NUM_PORTS-1:0] candidate;
@@ -90,6 +99,24 @@ module stlb_arbiter
                        | ({LQID_W{grant[b][2]}} & head_lqid[2]);
     assign sel_port[b] = {grant[b][2], grant[b][1]};
     assign sel_flushed[b] = |(grant[b] & head_flushed);
+
+    // A free bank is not held and selects nothing; a bank passes over a
+    // candidate that its round robin does not grant.
+    assign bank_free[b] = ~bank_held[b] & ~sel_valid[b];
+    assign passed_over[b] = |(candidate & ~grant[b]);
+  end
+
+  // lost bank slot: at most one a cycle
+  logic lost_slot_next;
+
+  assign lost_slot_next = (bank_free[0] & passed_over[1]) | (bank_free[1] & passed_over[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_slot <= 1'b0;
+    end else begin
+      lost_slot <= lost_slot_next;
+    end
   end
 
   assign pop = grant[0] | grant[1];

@@ -6,7 +6,7 @@
 module stlb_csr
   import stlb_pkg::*;
 #(
-  parameter int NUM_EVENTS = 12
+  parameter int NUM_EVENTS = 13
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -3,7 +3,7 @@
 module stlb_events
   import stlb_pkg::*;
 #(
-  parameter int NUM_EVENTS = 12
+  parameter int NUM_EVENTS = 13
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -25,6 +25,7 @@ module stlb_events
   input  logic                        ev_invalidate,
   input  logic                        ev_replay,
   input  logic [5:0]                  ev_flush_drop,
+  input  logic                        ev_lost_slot,
 
   output logic [NUM_EVENTS-1:0][31:0] event_count
 );
@@ -49,6 +50,7 @@ module stlb_events
   assign step[9] = STEP_W'(ev_invalidate);
   assign step[10] = STEP_W'(ev_replay);
   assign step[11] = ev_flush_drop;
+  assign step[12] = STEP_W'(ev_lost_slot);
 
   // Registering the increments keeps the adders off the long wires from the banks.
   always_ff @(posedge clk) begin

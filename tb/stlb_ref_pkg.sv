@@ -535,4 +535,484 @@ package stlb_ref_pkg;
     endfunction
   endclass
 
+  // EVENT 12: lost bank slots, rebuilt from the lookups taken and answered at the ports
+  //
+  // A lookup selected in cycle s is answered in cycle s + 3, and so is a replay that took its
+  // port's slot in cycle s, so the model judges cycle s once the answers of cycle s + 3 are in.
+  // A selected lookup that misses is not answered then. Each lookup is therefore marked as one
+  // that hits, one that misses, or unknown, and a winner of the round robin that should have
+  // answered and did not shows that its bank was held. A hold of a bank without candidates
+  // shows nowhere, so the two hold cycles of each fill are placed by the final PTE beat of its
+  // walk, and may cost a count anywhere in that window. Only one fill runs at a time, so no two
+  // holds of one bank share a cycle.
+  localparam int SLOT_HIT = 0;
+  localparam int SLOT_MISS = 1;
+  localparam int SLOT_UNKNOWN = 2;
+
+  class slot_lookup;
+    bit [LQID_W-1:0] lqid;
+    bit bank;
+    int kind;
+    longint taken;
+  endclass
+
+  class slot_queue;
+    slot_lookup items[$];
+
+    function void push(slot_lookup item);
+      items.push_back(item);
+    endfunction
+
+    // head in select cycle s, which only a lookup taken before s can be
+    function slot_lookup head(longint s);
+      if (items.size() != 0 && items[0].taken < s) begin
+        return items[0];
+      end
+      return null;
+    endfunction
+
+    function void pop();
+      void'(items.pop_front());
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  // one fill, whose two hold cycles fall in [first, last]
+  class slot_fill;
+    bit bank;
+    longint first;
+    longint last;
+  endclass
+
+  localparam byte HOLD_EXPOSED = 1;
+  localparam byte HOLD_HIDDEN = 2;
+  localparam byte HOLD_SEEN = 3;
+
+  // CNT_EN written, or CLEAR[1], acting in one cycle of [first, last]
+  class slot_setting;
+    bit clear;
+    bit value;
+    longint first;
+    longint last;
+  endclass
+
+  class lost_slot_model;
+    slot_queue queue[NUM_PORTS];
+    int next_port[NUM_BANKS];
+    bit lost[longint];
+    slot_fill fills[$];
+
+    // in a fill window, by cycle and bank (2 * s + bank): a hold would have cost a count, would
+    // have cost nothing, or was seen
+    byte hold_view[longint];
+    slot_setting settings[$];
+    longint hold_first[$];
+    longint hold_last[$];
+    longint counted_from;
+    longint judged;
+    bit tracking;
+    string reason;
+
+    // cycles in which a replay left a bank with one candidate where it would have had two
+    int replay_saves;
+
+    localparam longint OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    function new();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        queue[p] = new();
+      end
+      core_reset(0);
+    endfunction
+
+    function void forget();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        queue[p].clear();
+      end
+      lost.delete();
+      fills.delete();
+      hold_view.delete();
+      settings.delete();
+      hold_first.delete();
+      hold_last.delete();
+      replay_saves = 0;
+    endfunction
+
+    // After a core reset every queue is empty and both round robins start at port 0.
+    function void core_reset(longint cycle);
+      forget();
+      next_port = '{0, 0};
+      counted_from = cycle + 2;
+      judged = cycle;
+      tracking = 1'b1;
+      reason = "";
+    endfunction
+
+    // Start counting from a quiet block, after CLEAR[1]. A round robin that the model has not
+    // followed is learned from its next grant.
+    function void arm(longint cycle);
+      if (!tracking) begin
+        next_port = '{-1, -1};
+      end
+      forget();
+      counted_from = cycle;
+      tracking = 1'b1;
+      reason = "";
+    endfunction
+
+    function void untrack(longint s, string text);
+      if (tracking) begin
+        tracking = 1'b0;
+        reason = $sformatf("select cycle %0d: %s", s, text);
+      end
+    endfunction
+
+    function void take(int port, bit [LQID_W-1:0] lqid, bit bank, int kind, longint cycle);
+      slot_lookup item;
+      if (!tracking) begin
+        return;
+      end
+      item = new();
+      item.lqid = lqid;
+      item.bank = bank;
+      item.kind = kind;
+      item.taken = cycle;
+      queue[port].push(item);
+    endfunction
+
+    // an invalidation, which may hold both banks from first until it is done
+    function void hold_start(longint first);
+      hold_first.push_back(first);
+      hold_last.push_back(OPEN);
+    endfunction
+
+    function void hold_end(longint last);
+      foreach (hold_last[i]) begin
+        if (hold_last[i] == OPEN) begin
+          hold_last[i] = last;
+        end
+      end
+    endfunction
+
+    function bit inv_may_hold(longint s);
+      foreach (hold_first[i]) begin
+        if (s >= hold_first[i] && s <= hold_last[i]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void fill(bit bank, longint first, longint last);
+      slot_fill item;
+      if (!tracking) begin
+        return;
+      end
+      item = new();
+      item.bank = bank;
+      item.first = first;
+      item.last = last;
+      fills.push_back(item);
+    endfunction
+
+    function bit fill_may_hold(bit bank, longint s);
+      foreach (fills[i]) begin
+        if (fills[i].bank == bank && s >= fills[i].first && s <= fills[i].last) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function byte view(int bank, longint s);
+      return hold_view.exists(2 * s + bank) ? hold_view[2 * s + bank] : 8'd0;
+    endfunction
+
+    // seen and exposed cycles in the window of one fill
+    function void fill_view(int index, output int seen, output int exposed);
+      byte code;
+      seen = 0;
+      exposed = 0;
+      for (longint s = fills[index].first; s <= fills[index].last; s++) begin
+        code = view(fills[index].bank, s);
+        seen += (code == HOLD_SEEN);
+        exposed += (code == HOLD_EXPOSED);
+      end
+    endfunction
+
+    function void setting(bit clear, bit value, longint first, longint last);
+      slot_setting item;
+      item = new();
+      item.clear = clear;
+      item.value = value;
+      item.first = first;
+      item.last = last;
+      settings.push_back(item);
+    endfunction
+
+    // first candidate from the bank's next port on, or -1 while that port is not known
+    function int round_robin(int bank, bit candidate[NUM_PORTS]);
+      int port;
+      if (next_port[bank] < 0) begin
+        return -1;
+      end
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        port = (next_port[bank] + k) % NUM_PORTS;
+        if (candidate[port]) begin
+          return port;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Judge select cycle s = cycle - 3 from the answers seen in this cycle.
+    function void step(longint cycle, bit valid[NUM_PORTS], bit [LQID_W-1:0] lqid[NUM_PORTS]);
+      longint s;
+      slot_lookup head[NUM_PORTS];
+      bit replay[NUM_PORTS];
+      bit answered[NUM_PORTS];
+      bit candidate[NUM_BANKS][NUM_PORTS];
+      int count[NUM_BANKS];
+      int granted[NUM_BANKS];
+      bit held[NUM_BANKS];
+      bit passed[NUM_BANKS];
+      bit free[NUM_BANKS];
+      int winner;
+      int unanswered;
+      int pick;
+      bit hold_may;
+      s = cycle - 3;
+      judged = s;
+      if (!tracking) begin
+        return;
+      end
+
+      // answers: the head selected in s, or a replay that took the port's slot
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        head[p] = queue[p].head(s);
+        answered[p] = valid[p] && head[p] != null && head[p].lqid == lqid[p];
+        replay[p] = valid[p] && !answered[p];
+      end
+
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        count[b] = 0;
+        granted[b] = -1;
+        held[b] = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          candidate[b][p] = head[p] != null && head[p].bank == 1'(b) && !replay[p];
+          if (candidate[b][p]) begin
+            count[b]++;
+          end
+          if (head[p] != null && head[p].bank == 1'(b) && replay[p]) begin
+            for (int q = 0; q < NUM_PORTS; q++) begin
+              if (q != p && head[q] != null && head[q].bank == 1'(b) && !replay[q]) begin
+                replay_saves++;
+                break;
+              end
+            end
+          end
+        end
+      end
+
+      // grants
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (count[b] == 0) begin
+          continue;
+        end
+        hold_may = inv_may_hold(s) || fill_may_hold(1'(b), s);
+        winner = round_robin(b, candidate[b]);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (candidate[b][p] && answered[p]) begin
+            if (granted[b] >= 0) begin
+              untrack(s, $sformatf("bank %0d answered two heads", b));
+              return;
+            end
+            granted[b] = p;
+          end
+        end
+        if (granted[b] >= 0) begin
+          if (winner >= 0 && winner != granted[b]) begin
+            untrack(s, $sformatf("bank %0d served port %0d, where its round robin gives port %0d", b, granted[b],
+                                 winner));
+            return;
+          end
+        end else begin
+          // A winner that hits would have answered, so either a miss was selected or the bank was held.
+          unanswered = 0;
+          pick = -1;
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            if (candidate[b][p] && head[p].kind != SLOT_HIT) begin
+              unanswered++;
+              pick = p;
+            end
+          end
+          if (winner >= 0) begin
+            pick = (head[winner].kind == SLOT_HIT) ? -1 : winner;
+          end else if (unanswered > 1) begin
+            untrack(s, $sformatf("bank %0d answered nothing, and its round robin is not known", b));
+            return;
+          end
+          if (pick < 0) begin
+            held[b] = 1'b1;
+          end else if (head[pick].kind != SLOT_MISS) begin
+            untrack(s, $sformatf("bank %0d selected a lookup of unknown kind, which was not answered", b));
+            return;
+          end else if (hold_may) begin
+            untrack(s, $sformatf("bank %0d may have been held when a miss was due", b));
+            return;
+          end else begin
+            granted[b] = pick;
+          end
+        end
+
+        if (held[b]) begin
+          if (!inv_may_hold(s) && !fill_may_hold(1'(b), s)) begin
+            untrack(s, $sformatf("bank %0d held with no fill or invalidation to hold it", b));
+            return;
+          end
+        end else begin
+          next_port[b] = (granted[b] + 1) % NUM_PORTS;
+          queue[granted[b]].pop();
+        end
+      end
+
+      // lost slot: one bank free while the other passed over a candidate
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        passed[b] = !held[b] && count[b] >= 2;
+        free[b] = !held[b] && granted[b] < 0;
+      end
+      if (s >= counted_from && ((free[0] && passed[1]) || (free[1] && passed[0]))) begin
+        lost[s] = 1'b1;
+      end
+
+      // An unseen hold of a bank without candidates costs the count of this cycle.
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (fill_may_hold(1'(b), s)) begin
+          if (inv_may_hold(s)) begin
+            untrack(s, "a fill window meets an invalidation");
+          end else if (held[b]) begin
+            hold_view[2 * s + b] = HOLD_SEEN;
+          end else if (count[b] == 0) begin
+            hold_view[2 * s + b] = passed[1 - b] ? HOLD_EXPOSED : HOLD_HIDDEN;
+          end
+        end
+      end
+    endfunction
+
+    // Counted lost slots for a read acting in one cycle of [read_first, read_last], as a range.
+    // An event of cycle s reaches the counter in cycle s + 3, and CNT_EN or CLEAR[1] acting in
+    // cycle x governs the events from x on. Each state below is 0 (not counted), 1 (either way)
+    // or 2 (counted).
+    function void expected(longint read_first, longint read_last, output int low, output int high);
+      int state;
+      longint first;
+      longint last;
+      int holds;
+      low = 0;
+      high = 0;
+      foreach (lost[s]) begin
+        state = (s <= read_first - 3) ? 2 : (s <= read_last - 3) ? 1 : 0;
+        foreach (settings[i]) begin
+          if (settings[i].clear) begin
+            state = min_state(state, (s < settings[i].first) ? 0 : (s < settings[i].last) ? 1 : 2);
+          end
+        end
+        state = min_state(state, enable_state(s));
+        low += (state == 2);
+        high += (state != 0);
+      end
+
+      // Each fill holds its bank in two cycles, and those that went unseen may each cost a count.
+      // Fills whose windows overlap are judged together.
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        first = -1;
+        last = -1;
+        holds = 0;
+        foreach (fills[i]) begin
+          if (fills[i].bank == 1'(b)) begin
+            if (first >= 0 && fills[i].first > last) begin
+              take_holds(b, first, last, holds, low, high);
+              first = -1;
+            end
+            if (first < 0) begin
+              first = fills[i].first;
+              last = fills[i].last;
+              holds = 0;
+            end
+            last = (fills[i].last > last) ? fills[i].last : last;
+            holds += 2;
+          end
+        end
+        if (first >= 0) begin
+          take_holds(b, first, last, holds, low, high);
+        end
+      end
+    endfunction
+
+    // The view is taken once per cycle, because Verilator 5.046 was seen to drop counts here when
+    // each sum called view() itself.
+    function void take_holds(int bank, longint first, longint last, int holds, inout int low, inout int high);
+      int seen;
+      int exposed;
+      int hidden;
+      byte code;
+      seen = 0;
+      exposed = 0;
+      hidden = 0;
+      for (longint s = first; s <= last; s++) begin
+        code = (s > judged) ? HOLD_HIDDEN : view(bank, s);
+        seen += (code == HOLD_SEEN);
+        exposed += (code == HOLD_EXPOSED);
+        hidden += (code == HOLD_HIDDEN);
+      end
+      if (seen > holds) begin
+        tracking = 1'b0;
+        reason = $sformatf("bank %0d held in %0d cycles by %0d fills", bank, seen, holds / 2);
+      end
+      holds -= seen;
+      low -= (holds < exposed) ? holds : exposed;
+      if (holds > hidden) begin
+        high -= holds - hidden;
+      end
+    endfunction
+
+    function int min_state(int a, int b);
+      return (a < b) ? a : b;
+    endfunction
+
+    function int enable_state(longint s);
+      int value;
+      int after;
+      value = 2;
+      foreach (settings[i]) begin
+        if (!settings[i].clear) begin
+          after = settings[i].value ? 2 : 0;
+          if (s >= settings[i].last) begin
+            value = after;
+          end else if (s >= settings[i].first) begin
+            value = (value == after) ? after : 1;
+            break;
+          end else begin
+            break;
+          end
+        end
+      end
+      return value;
+    endfunction
+
+    function int count(longint first, longint last);
+      int total;
+      total = 0;
+      foreach (lost[s]) begin
+        if (s >= first && s <= last) begin
+          total++;
+        end
+      end
+      return total;
+    endfunction
+  endclass
+
 endpackage
