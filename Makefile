@@ -223,13 +223,9 @@ ci-flow: place-global check-floorplan
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESULTS)/4_1_global.v
 	signoff run signoff/stlb.toml --early $(RESULTS)/4_1_global.def
 
-# Whole sign-off of both releases, one at a time: 1.5 on its database after every own check and
-# the hand-off views, then the 1.6 ECO on the 1.5 database after its own checks and views
+# Whole sign-off after every own check and the hand-off views
 signoff: final checks views views-check views-compare views-report
-	@status=0; signoff run signoff/stlb.toml || status=1; \
-	$(MAKE) --no-print-directory eco-layout eco-checks eco-views || status=1; \
-	signoff run signoff/stlb_eco.toml || status=1; \
-	exit $$status
+	signoff run signoff/stlb.toml
 
 # Committed pictures: the README's layout and the placement view of the run records
 images: picture
@@ -311,72 +307,3 @@ views-compare:
 views-report:
 	@mkdir -p $(REPORTS)
 	python3 scripts/views_report.py $(RESULTS) $(REPORTS)/views_report.txt
-
-# Release 1.6: EVENT 12 as an all-layer functional ECO on the 1.5 final database
-# The 1.5 RTL and bench stay as they are. Their patched copies are built in $(ECO_SRC), and a copy
-# is refreshed only where its content changes, so that stamps downstream hold.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-.PHONY: eco-src eco-synth
-eco-src:
-	@rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO_SRC)
-	@cp -r rtl tb $(ECO)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	  test -f $$patch || continue; \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO)/src.new < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO)/src.new -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-src: patch left rejects"; exit 1; } || true
-	@rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO)/src.new
-	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
-
-# Synthesis of the patched RTL with the release script and settings: the source of the patch and the
-# reference of the ECO's equivalence
-eco-synth: eco-src
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO) DESIGN_JSON=eco/design.json
-
-# The patch by register cone: registers whose next state changes between the 1.5 synthesis and the
-# patched one, their cones in the patched synthesis, and the 1.5 cells left without a load
-.PHONY: eco-patch eco-layout eco-final
-ECO_PATCH_INPUTS = $(RESULTS)/1_synth.v $(ECO)/1_synth.v $(RESULTS)/final.v eco/patch_cones.py eco/next_state.py eco/netlist.py
-eco-patch: eco-synth final
-	@mkdir -p $(ECO)/reports $(ECO)/logs
-	@stamp=$$(cat $(ECO_PATCH_INPUTS) | sha256sum | cut -c1-64); \
-	if [ -f $(ECO)/patch.tsv ] && [ "$$(cat $(ECO)/patch.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "eco-patch: up to date"; \
-	else \
-	  rm -f $(ECO)/patch.stamp; \
-	  echo 'source $(PLATFORM)/platform.tcl; puts [join $$::platform(libs_ss) \n]' | tclsh > $(ECO)/patch_libraries.txt && \
-	  python3 eco/patch_cones.py $(RESULTS)/1_synth.v $(ECO)/1_synth.v $(RESULTS)/final.v $(ECO)/patch_libraries.txt \
-	    $(ECO)/next_state $(ECO)/patch.tsv $(ECO)/reports/eco_patch.txt > $(ECO)/logs/eco_patch.log 2>&1 \
-	    || { tail -20 $(ECO)/logs/eco_patch.log; exit 1; }; \
-	  echo $$stamp > $(ECO)/patch.stamp; \
-	fi
-	@sed -n '/^Cells by register cone/,/^register/p' $(ECO)/reports/eco_patch.txt
-
-# The ECO stage on the 1.5 final database, then the final views and GDS of its result
-ECO_LAYOUT_INPUTS = $(RESULTS)/final.odb $(ECO)/patch.tsv eco/eco_layout.tcl flow/sram_trim.tcl flow/clock_skew_trim.tcl \
-	$(wildcard tools/eco_hooks.tcl)
-eco-layout: eco-patch
-	@stamp=$$(cat $(ECO_LAYOUT_INPUTS) $(FLOW_COMMON) | sha256sum | cut -c1-64); \
-	if [ -f $(ECO)/7_eco.odb ] && [ "$$(cat $(ECO)/7_eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "eco-layout: up to date"; \
-	else \
-	  rm -f $(ECO)/7_eco.stamp $(ECO)/final.stamp; \
-	  echo "eco-layout: eco/eco_layout.tcl, log in $(ECO)/logs/eco_layout.log"; \
-	  RESULTS_DIR=$(abspath $(ECO)) ECO_START=$(abspath $(RESULTS))/final.odb ECO_PATCH=$(abspath $(ECO))/patch.tsv \
-	    $(PNR_RUN) eco/eco_layout.tcl > $(ECO)/logs/eco_layout.log 2>&1 || { tail -30 $(ECO)/logs/eco_layout.log; exit 1; }; \
-	  echo $$stamp > $(ECO)/7_eco.stamp; \
-	fi
-	@stamp=$$(cat $(ECO)/7_eco.odb flow/final.tcl $(FLOW_COMMON) | sha256sum | cut -c1-64); \
-	if [ -f $(ECO)/final.odb ] && [ "$$(cat $(ECO)/final.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "eco final: up to date"; \
-	else \
-	  rm -f $(ECO)/final.stamp; \
-	  RESULTS_DIR=$(abspath $(ECO)) $(PNR_RUN) flow/final.tcl > $(ECO)/logs/final.log 2>&1 || { tail -30 $(ECO)/logs/final.log; exit 1; }; \
-	  echo $$stamp > $(ECO)/final.stamp; \
-	fi
-	@$(MAKE) --no-print-directory gds SYNTH_DIR=$(ECO)
-	@grep -E '^(patch|placement|repair round|trims|against)' $(ECO)/reports/eco_layout.txt
-
--include eco/checks.mk

@@ -35,25 +35,11 @@ signoff_verdict() {
 }
 
 mkdir -p build/ci
-# Release 1.6: the patches still apply to the 1.5 sources, and the patched bench passes on the
-# patched RTL. The patched bench's build takes ten minutes or more, most of it one compile on one
-# core, so it starts first, runs beside the other steps on four cores and is counted at the end.
-step eco-patches make eco-src
-( jobs=4 signoff_verdict signoff/stlb_eco.toml build/ci/eco_function --only "${CI_ECO_CHECKS:-design,bench}" \
-    > build/ci/eco_function.out 2>&1
-  echo $? > build/ci/eco_function.status ) &
-eco_function=$!
-eco_result() {
-  wait "$eco_function"
-  cat build/ci/eco_function.out
-  [ "$(cat build/ci/eco_function.status 2>/dev/null)" = 0 ]
-}
 step function signoff_verdict signoff/stlb.toml build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 step flow make place-global
 step floorplan make check-floorplan
 step equivalence make equivalence EQUIV_NETLIST=build/stlb/4_1_global.v
 step early signoff_verdict signoff/stlb.toml build/ci/early --early build/stlb/4_1_global.def
-step eco-function eco_result
 
 echo "CI failures: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
