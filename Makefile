@@ -227,6 +227,13 @@ ci-flow: place-global check-floorplan
 signoff: final checks views views-check views-compare views-report
 	signoff run signoff/stlb.toml
 
+# Release 1.6 from its release commit d8472a7, the 1.5 layout and the ECO on it, in a clone of its own
+RELEASE_1_6 ?= build/release_1_6
+.PHONY: release-1-6
+release-1-6:
+	@test -d $(RELEASE_1_6)/.git || git clone -q --no-checkout . $(RELEASE_1_6)
+	@cd $(RELEASE_1_6) && git checkout -q d8472a7 && $(MAKE) --no-print-directory eco-layout THREADS=$(THREADS)
+
 # Committed pictures: the README's layout and the placement view of the run records
 images: picture
 	convert $(REPORTS)/final.png -resize 300x -colors 64 doc/images/layout.png
