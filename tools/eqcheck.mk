@@ -51,3 +51,9 @@ equivalence:
 	(cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
 	grep -E 'Verdict' $(EQCHECK_DIR)/run.log; \
 	[ $$status -eq 0 ] || { echo "eqcheck: exit $$status on $(EQUIV_NETLIST)"; exit 1; }
+
+# Release 1.7 roll-in: the RTL of main against the final netlist of release 1.6, built from its
+# release commit, with scan held off
+.PHONY: equivalence-1-6
+equivalence-1-6: release-1-6 synth
+	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RELEASE_1_6)/build/eco/final.v EQCHECK_DIR=build/equiv_1_6
