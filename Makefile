@@ -186,6 +186,33 @@ path-classes: $(LAYOUT_NEEDS)
 	  sed -n '1,/^$$/p' $(REPORTS)/path_classes_$$checkpoint.txt; \
 	done
 
+# The worst setup path of each class on a final layout as it stands, clock and data part by part,
+# and our setup slack against sign-off's at each endpoint that sign-off times. DIAG_LAYOUT is the
+# layout's folder, DIAG_SIGNOFF the timing folder of its sign-off, DIAG_REPORTS takes the reports.
+# The 1.6 ECO layout also needs the 1.5 skew trim report in DIAG_TRIM_REPORTS. DIAG_PATHS can name
+# the path_diagnosis.tsv of other layouts, whose worst paths are then taken apart on this one too.
+DIAG_LAYOUT ?= $(RESULTS)
+DIAG_SIGNOFF ?= build/signoff/stlb/timing
+DIAG_REPORTS ?= $(REPORTS)/diagnosis
+DIAG_MODES ?= func shift
+DIAG_TRIM_REPORTS ?= $(wildcard $(DIAG_LAYOUT)/reports/*clock_trim.txt)
+DIAG_PATHS ?=
+DIAG_ENV = RESULTS_DIR=$(abspath $(DIAG_LAYOUT)) REPORTS_DIR=$(abspath $(DIAG_REPORTS))
+.PHONY: path-diagnosis
+path-diagnosis: $(LAYOUT_NEEDS)
+	@mkdir -p $(DIAG_REPORTS)/logs
+	@$(DIAG_ENV) DIAG_TRIM_REPORTS="$(abspath $(DIAG_TRIM_REPORTS))" DIAG_PATHS="$(abspath $(DIAG_PATHS))" \
+	  $(PNR_RUN) scripts/path_diagnosis.tcl \
+	  > $(DIAG_REPORTS)/logs/path_diagnosis.log 2>&1 || { tail -20 $(DIAG_REPORTS)/logs/path_diagnosis.log; exit 1; }
+	@sed -n '1,/^$$/p' $(DIAG_REPORTS)/path_diagnosis.txt
+	@test -z "$(DIAG_PATHS)" || sed -n '1,/^$$/p' $(DIAG_REPORTS)/path_diagnosis_others.txt
+	@for mode in $(DIAG_MODES); do \
+	  $(DIAG_ENV) DIAG_MODE=$$mode DIAG_SIGNOFF=$(abspath $(DIAG_SIGNOFF)) $(PNR_RUN) scripts/endpoint_compare.tcl \
+	    > $(DIAG_REPORTS)/logs/endpoint_compare_$$mode.log 2>&1 \
+	    || { tail -20 $(DIAG_REPORTS)/logs/endpoint_compare_$$mode.log; exit 1; }; \
+	  sed -n '1,/^$$/p' $(DIAG_REPORTS)/endpoint_compare_$$mode.txt; \
+	done
+
 # The final layout timed at another functional period, SS and FF: GRADE_PERIOD=1111 for the
 # 900 MHz part
 GRADE_PERIOD ?= 1111

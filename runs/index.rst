@@ -549,5 +549,15 @@ that sign-off judges.
      - 0
      - 8,226
      - `Release 1.6 rebuild <40_release_1_6_rebuild.rst>`_
+   * - release 1.7 diagnosis of the setup loss of 1.5 and 1.6, by path class and endpoint group
+     - 0b0fc49 and d8472a7 (layouts), scripts of the commit that adds the record
+     - 1.4, 1.5 and 1.6 final layouts read, three timing sessions each
+     - +0.6 (1.6, own extraction)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 8,226 (1.6)
+     - `Release 1.7 diagnosis <41_release_1_7_diagnosis.rst>`_
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
