@@ -473,7 +473,8 @@ registers*). It was built as an all-layer ECO on the 1.5 final database: 711 cel
 free sites, 279 removed, no cell of 1.5 moved, and the router rerouted the nets that the change
 touched (*Release 1.6 ECO layout* in the runs). The abstract LEF ``stlb.lef`` is byte-identical to
 1.5's. The figures below come from the whole sign-off of the ECO configuration (*Release 1.6
-sign-off*) and from ``make eco-views`` on the same build.
+sign-off*) and from ``make eco-views`` on the same build. That target and the ECO configuration
+stand at the release commit d8472a7.
 
 What the chip must take:
 
@@ -487,7 +488,7 @@ What the chip must take:
      - New, from the ECO.
    * - timing models
      - The four Liberty models are new. Each stays within 0.33 ps of the block at its compared
-       ports (``make eco-views``).
+       ports (``make eco-views`` at d8472a7).
    * - hand-off SDCs
      - New files of the same names and budgets. Each names the register nearest the new mean
        clock arrival as the reference of its port delays, so the lines differ.

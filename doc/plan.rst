@@ -276,6 +276,28 @@ Setting ``INJECT[0]`` flips the data parity of the next STLB fill that is writte
 bit clears itself when its fill has been written, so a dropped STLB fill leaves ``INJECT[0]``
 set. This lets the testbench reach both error paths from the ports.
 
+Event counters
+--------------
+
+The APB side holds thirteen 32-bit event counters, ``EVENT 0`` to ``EVENT 12`` at 0x020 to 0x050.
+Counters 0 to 3 follow lookups (accepted, STLB hits, misses at the resolve stage, merges into a
+busy MSHR), 4 to 7 follow the walker (walks started, walk-cache hits, walk faults, PTE reads), 8
+counts parity errors (see `Parity`_), 9 invalidations accepted, 10 replays presented at the select
+stage, 11 loads dropped by a flush, and 12 lost bank slots. They count while CTRL.CNT_EN is set,
+add up every event of their kind in a cycle, clear with CLEAR[1] and a core reset, wrap, and
+ignore writes. The exact definitions are in *Seaside-STLB ports and registers*, Event counters.
+
+``EVENT 12`` shows software how much of the two-lookups-a-cycle rate its page placement loses to
+bank collisions (see `Pipeline`_). It counts 1 in a cycle in which one bank is free while the
+other bank passed over at least one candidate head in its round robin. A bank is free when no
+fill, invalidation or clear after reset holds it and it selects nothing. A plain count of the
+heads passed over would not do, because three heads on two banks collide in most cycles even when
+both banks are busy, so it would read about one a cycle on any traffic (R36). The counter reads
+about 1,000 per 1,000 cycles on the bench's collided phase and about 0 on its spread phase. The
+lost-slot bit is registered beside the select stage and again in a step register of the event
+logic, like the other events, and the counter has a clock gate of its own. The map ends at 0x050,
+and 0x054 to 0x05C are unmapped.
+
 Page walk
 =========
 
@@ -2226,22 +2248,11 @@ Release 1.6
 -----------
 
 Release 1.6 adds one event counter, ``EVENT 12`` at 0x050, which counts lost bank slots (see
-*Seaside-STLB ports and registers*, Event counters). The throughput target counts two lookups a
-cycle when requests spread over the banks and one when they collide, and software had nothing to
-read that shows how much its page placement loses to collisions. A count of the heads that a
-bank's round robin passes over does not serve, because three heads on two banks collide in most
-cycles even when both banks are busy, so it reads about one a cycle on any traffic (R36). The
-counter counts a cycle in which one bank is free, not held and selecting nothing, while the other
-passed over a candidate. It reads about 1,000 per 1,000 cycles on the bench's collided phase and
-about 0 on its spread phase. The lost-slot bit is registered beside the arbiter, then in a step
-register of the event logic like the other events, and the counter has its own clock gate. 0x054
-to 0x05C stay unmapped, and no port or cycle of a lookup, walk, invalidation or APB transfer
-changes.
+`Event counters`_). No port and no cycle of a lookup, walk, invalidation or APB transfer changes.
 
 Release 1.5 was the tape-out candidate, so the change was built as an all-layer ECO on its final
-database and the 1.5 RTL, bench and flow were left as they are. The RTL and bench changes are
-patches (``eco/rtl.patch``, ``eco/tb.patch``) applied to a copy in the build folder, and they
-roll into the sources at the next respin.
+database and the 1.5 RTL, bench and flow were left as they were. The RTL and bench changes were
+patches (``eco/rtl.patch``, ``eco/tb.patch``) applied to a copy in the build folder.
 
 * The patch is computed by register cone (*Release 1.6 patch by register cone* in the runs). The
   patched RTL is synthesized with the release script, both synthesized netlists are cut at their
@@ -2267,3 +2278,7 @@ It was checked by the patched bench on the patched RTL, with directed cases for 
 against the reference model in eight of the twelve runs (the patched bench fails on the 1.5 RTL),
 by equivalence of the ECO netlist with the patched RTL, by the own checks on the ECO layout, and
 by the whole sign-off of the ECO configuration (*Release 1.6 sign-off*).
+
+The patches, the ECO stage and its sign-off configuration stand at the release commit d8472a7,
+where ``make signoff`` builds and signs off both 1.5 and 1.6 (*Release 1.6 rebuild*). Release 1.7
+rolled the change into the RTL and the testbench.

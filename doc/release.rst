@@ -25,10 +25,12 @@ Release 1.6
 ===========
 
 Release 1.6 adds ``EVENT 12`` at 0x050, which counts the cycles in which one bank is free while the
-other passes over a lookup (*Revision 1.6* in the specification, and *Seaside-STLB ports and
-registers*). The 1.5 RTL, bench and flow stay as they are. The RTL and bench changes are patches
-in ``eco/``, the patch is computed by register cone, and the ECO stage builds it into the 1.5
-final database with every 1.5 cell locked. What the chip and software change is in *Release 1.6*
+other passes over a lookup (*Event counters* and *Revision 1.6* in the specification, and
+*Seaside-STLB ports and registers*). The 1.5 RTL, bench and flow stay as they are. The RTL and
+bench changes are patches in ``eco/``, the patch is computed by register cone, and the ECO stage
+builds it into the 1.5 final database with every 1.5 cell locked. The patches, the ECO stage, its
+make targets and its sign-off configuration stand at the release commit d8472a7, and release 1.7
+rolled the change into the RTL and bench. What the chip and software change is in *Release 1.6*
 of the integration notes: new netlist, DEF, GDS, SPEF, models and SDCs, and the register map.
 
 .. list-table::

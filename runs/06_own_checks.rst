@@ -130,10 +130,31 @@ Release 1.6 added these.
    * - Check
      - Bad input
      - What it reported
-   * - next-state comparison of the ECO patch (``eco/patch_cones.py``)
+   * - next-state comparison of the ECO patch (``eco/patch_cones.py``, which stands with the other
+       ECO files at the release commit d8472a7)
      - the patched synthesis with one walker gate (``u_walker._05419_``) turned from AND2 into OR2
      - 185 registers that differ instead of 33, every added one in the walker
        (``u_walker.u_axi_read.axi_araddr[10]$_DFF_P_`` and others)
    * - cell groups of the static IR estimate (``IR_GROUPS``)
      - the ECO placement written before its new cells had supply pins connected
      - ``no VDD pin read for the cells of new cells``, exit 1
+
+Release 1.7 added these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - equivalence of the RTL with the 1.6 final netlist (``make equivalence-1-6``)
+     - the 1.5 final netlist of the release 1.6 rebuild, which has no ``EVENT 12``, as the
+       implementation
+     - a difference at the output ``pslverr``, not equivalent, exit 1 (the 1.5 netlist ends a read
+       of 0x050 with ``pslverr``)
+   * - sign-off endpoints matched to ours (``scripts/endpoint_compare.tcl``, ``make
+       path-diagnosis``)
+     - the 1.4 layout with the sign-off folder of 1.6
+     - ``unmatched 74``, ``endpoint_compare: FAIL, 74 of 20454 sign-off endpoints unmatched``,
+       exit 2

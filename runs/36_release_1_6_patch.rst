@@ -5,7 +5,9 @@ Release 1.6 adds ``EVENT 12`` (lost bank slots) as an all-layer ECO on the 1.5 f
 The RTL change is ``eco/rtl.patch``: the arbiter registers a lost-slot bit, the event logic gets a
 thirteenth step register, counter and clock gate, and the register file maps the counter at
 0x050. This record covers how ``make eco-patch`` (``eco/patch_cones.py``) turned that change into
-a list of cells to add and remove. It ran at commit 53d7883.
+a list of cells to add and remove. It ran at commit 53d7883. The ECO files and make targets
+cited here stand at the release commit d8472a7, and release 1.7 rolled the change into the RTL and
+bench.
 
 How the changed registers were found
 ------------------------------------

@@ -6,7 +6,8 @@ the patch of *Release 1.6 patch by register cone*, places the new cells with eve
 locked, hooks up their clocks, scan enables and scan chain, routes the changed nets, repairs in
 both modes, runs the skew and SRAM tap trims again, and fills. A run takes about 35 s on eight
 threads, so we judged each idea on a routed result. Six trial runs led to the ECO layout; the last
-one set the bounds of the frozen table.
+one set the bounds of the frozen table. The ECO files and make targets cited here stand at the
+release commit d8472a7, and release 1.7 rolled the change into the RTL and bench.
 
 Trial runs
 ----------

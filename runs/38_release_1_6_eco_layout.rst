@@ -6,7 +6,8 @@ The ECO layout is run 6 of *Release 1.6 trial ECO runs*, built by ``make eco-lay
 of their names (*Release 1.6 sign-off*, attempt 1). The ECO stage's figures and every own-check
 figure below are the same in both builds. It was judged by ``make eco-checks`` (13 own checks, all passed) and ``make
 eco-views`` at 15e12c0 into ``build/eco``. The 1.5 database it starts from is the one that was signed
-off and rebuilt byte for byte (*Release 1.5 rebuild*).
+off and rebuilt byte for byte (*Release 1.5 rebuild*). The ECO files and make targets cited here
+stand at the release commit d8472a7, and release 1.7 rolled the change into the RTL and bench.
 
 .. image:: images/eco_1_6.png
    :width: 450

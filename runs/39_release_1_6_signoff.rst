@@ -4,7 +4,8 @@ Release 1.6 sign-off
 The ECO configuration (``signoff/stlb_eco.toml``) includes the same locked limits as 1.5 and adds
 a frozen table against the 1.5 final database and the ECO's goals (*Release 1.6 trial ECO runs and
 the frozen bounds*). Its RTL and bench are the patched copies, and its reference netlist is the
-patched RTL synthesized again.
+patched RTL synthesized again. The ECO files and make targets cited here stand at the release
+commit d8472a7, and release 1.7 rolled the change into the RTL and bench.
 
 Attempts
 --------

@@ -4,8 +4,9 @@ Release 1.6 rebuild
 ``make signoff`` ran in a fresh clone of the release commit d8472a7, outside the project folder,
 with an empty ``HOME`` and eight threads, and nothing else on the machine. It built release 1.5
 from synthesis to GDS, ran its own checks, views and whole sign-off, then built the 1.6 ECO on that
-database, ran its own checks, views and whole sign-off. It took 4,568 s (76.1 minutes), exit 0,
-and ended::
+database, ran its own checks, views and whole sign-off. The ECO files and make targets cited here
+stand at d8472a7, and release 1.7 rolled the change into the RTL and bench. The run took
+4,568 s (76.1 minutes), exit 0, and ended::
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS stlb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -559,5 +559,16 @@ that sign-off judges.
      - not run
      - 8,226 (1.6)
      - `Release 1.7 diagnosis <41_release_1_7_diagnosis.rst>`_
+   * - release 1.7 roll-in, lock check, equivalence of the RTL with the 1.6 final netlist
+     - 67a2139 to d17e0c2
+     - LOCK PASS, EQUIVALENT (exit 0)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - `Release 1.7 roll-in and its equivalence with 1.6 <42_release_1_7_roll_in.rst>`_
+
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
