@@ -54,7 +54,7 @@ place: pdn
 	$(call stage,4_place,flow/place.tcl,$(PLACE_INPUTS))
 
 cts: place
-	$(call stage,5_cts,flow/cts.tcl,$(RESULTS)/4_place.odb flow/cts.tcl flow/clock_root.tcl flow/clock_legs.tcl flow/scan_order.tcl $(wildcard tools/pnr.mk))
+	$(call stage,5_cts,flow/cts.tcl,$(RESULTS)/4_place.odb flow/cts.tcl flow/clock_root.tcl flow/clock_legs.tcl flow/scan_order.tcl flow/clock_skew_trim.tcl flow/clock_gate_feeds.tcl $(wildcard tools/pnr.mk))
 
 route: cts
 	$(call stage,6_route,flow/route.tcl,$(RESULTS)/5_cts.odb flow/route.tcl flow/sram_trim.tcl)
@@ -212,6 +212,16 @@ path-diagnosis: $(LAYOUT_NEEDS)
 	    || { tail -20 $(DIAG_REPORTS)/logs/endpoint_compare_$$mode.log; exit 1; }; \
 	  sed -n '1,/^$$/p' $(DIAG_REPORTS)/endpoint_compare_$$mode.txt; \
 	done
+
+# Judgement of a flow change at the tree stage, before routing: setup by class, skew, hold
+# buffers, cell power, each region's cell area added since placement, and the own static IR estimate
+# at the root's leaves and the front-end cells beside the same estimate on JUDGE_REFERENCE
+JUDGE_CHECKPOINT ?= 5_cts
+JUDGE_REFERENCE ?= build/release_1_6/build/eco
+.PHONY: tree-judgement
+tree-judgement:
+	@PNR_RUN="$(PNR_RUN)" RESULTS=$(RESULTS) JUDGE_CHECKPOINT=$(JUDGE_CHECKPOINT) JUDGE_REFERENCE=$(JUDGE_REFERENCE) \
+	  scripts/tree_judgement.sh
 
 # The final layout timed at another functional period, SS and FF: GRADE_PERIOD=1111 for the
 # 900 MHz part

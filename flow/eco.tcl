@@ -55,7 +55,6 @@ set before [placement_snapshot]
 source $root/flow/clock_skew_trim.tcl
 source $root/flow/sram_trim.tcl
 remove_fillers
-trim_clock_skew $reports/7_clock_trim.txt
 trim_sram_taps $reports/7_sram_trim.txt
 
 # Repair on the extracted wires
@@ -64,12 +63,15 @@ trim_sram_taps $reports/7_sram_trim.txt
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-# Setup repair only where a check fails. Hold is repaired to a margin of its own, above the
-# tree stage's: sign-off's extraction read the release 1.5 layout's worst hold (an APB input) at
-# +4.99 ps where ours read at least +5.93, and a margin of 7 ps added 171 buffers there.
-if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin $setup_margin }
-if {[sta::worst_slack_cmd min] < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
+# Setup repair only where a path is below the margin. Hold is repaired to a margin of its own,
+# above the tree stage's: sign-off's extraction read the release 1.5 layout's worst hold (an APB
+# input) at +4.99 ps where ours read at least +5.93, and a margin of 7 ps added 171 buffers there.
+if {[sta::worst_slack_cmd max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+if {[sta::worst_slack_cmd min] < $eco_hold_margin} { repair_hold $eco_hold_margin }
 detailed_placement
+
+# Skew trim after the repair, so that it keeps the repaired setup and hold
+trim_clock_skew $reports/7_clock_trim.txt
 
 set touched [unroute_changed $before]
 puts "eco: $touched nets rerouted"

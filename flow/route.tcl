@@ -20,7 +20,7 @@ trim_sram_taps $reports/6_sram_trim.txt
 
 # Repair on global routes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -70,7 +70,18 @@ proc load_checkpoint {name {corners {ss ff}}} {
   read_db $results/$name.odb
   read_sdc $sdc_func
   source $rc_file
+  # Clocks on the tree stage's estimate, so that a later session reads a tree checkpoint as the
+  # tree stage built and trimmed it
+  set_wire_rc -clock -layer $::clock_estimate_layer
   set_dont_use $dont_use
+}
+
+# Clock gates are dont_touch for the repair once the tree stands, and the trims swap them anyway
+proc swap_master {inst master} {
+  set held [$inst isDoNotTouch]
+  if {$held} { $inst setDoNotTouch 0 }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {$held} { $inst setDoNotTouch 1 }
 }
 
 proc write_checkpoint {name} {
@@ -276,8 +287,22 @@ proc captures_other_clock {inst clock} {
   return 0
 }
 
-set setup_margin 0
+# Setup repair aims above zero in our extraction. On the first 1.7 layout sign-off read at most
+# 3.7 ps below us on the endpoints within 100 ps of our worst (register data pins, the least
+# favourable group), so 32 ps gives +27.6 ps at sign-off. At 48 ps the tree stage's skew stayed at
+# 36 ps after the trim (Setup margin in the specification).
+set setup_margin 32
 set hold_margin 5
+# Hold repair may take the kit's delay cells, each worth several small buffers, while the rest of
+# the flow keeps them out. With buffers alone the first 1.7 layout needed 1,404 hold buffers, and
+# with the delay cells 1,161.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  global hold_delay_cells setup_margin
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+  set_dont_use $hold_delay_cells
+}
 set eco_hold_margin 7
 set eco_slew_margin 10
 set max_fanout 24
@@ -328,6 +353,8 @@ set clock_skew_limits {ss 60 tt 80 ff 80}
 set sram_offset_tolerance 15
 # Skew trim on the extracted tree: the earliest flop is brought within this of the latest, at SS
 set clock_skew_aim 22
+# A trim step keeps every hold check that the slowed leaf captures at or above this, at SS and FF
+set trim_hold_floor 5.3
 set sram_clock_offset 50
 # Designed offset plus the gate's clock-to-output at SS, the early edge at a gate's clock pin
 set sram_gate_early_estimate 106

@@ -38,21 +38,12 @@ proc sram_trim_search {macro_clock target tap gate delay} {
   global sram_tap_buffers sram_gate_trims sram_delay_cells
   set db [ord::get_db]
   set best ""
-  # On a layout whose cells are locked (an ECO), a cell keeps its width.
-  set keep_width [info exists ::sram_trim_keep_width]
-  set tap_width [[$tap getMaster] getWidth]
-  set gate_width [[$gate getMaster] getWidth]
   foreach delay_master [expr {$delay eq "" ? [list ""] : $sram_delay_cells}] {
-    if {$delay ne ""} {
-      if {$keep_width && [[$db findMaster $delay_master] getWidth] != [[$delay getMaster] getWidth]} continue
-      $delay swapMaster [$db findMaster $delay_master]
-    }
+    if {$delay ne ""} { $delay swapMaster [$db findMaster $delay_master] }
     foreach buffer_master $sram_tap_buffers {
-      if {$keep_width && [[$db findMaster $buffer_master] getWidth] != $tap_width} continue
       $tap swapMaster [$db findMaster $buffer_master]
       foreach gate_master $sram_gate_trims {
-        if {$keep_width && [[$db findMaster $gate_master] getWidth] != $gate_width} continue
-        $gate swapMaster [$db findMaster $gate_master]
+        swap_master $gate $gate_master
         set arrival [get_property $macro_clock arrival_max_rise]
         if {$best eq "" || abs($arrival - $target) < abs([lindex $best 3] - $target)} {
           set best [list $delay_master $buffer_master $gate_master $arrival]
@@ -63,7 +54,7 @@ proc sram_trim_search {macro_clock target tap gate delay} {
   lassign $best delay_master buffer_master gate_master
   if {$delay ne ""} { $delay swapMaster [$db findMaster $delay_master] }
   $tap swapMaster [$db findMaster $buffer_master]
-  $gate swapMaster [$db findMaster $gate_master]
+  swap_master $gate $gate_master
   return $best
 }
 

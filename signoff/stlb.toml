@@ -55,11 +55,20 @@ reason = "every read is one beat, so rlast carries nothing; PTE bits 11:9 are fr
 [power]
 workload = "test=workload"
 
-# Release 1.3 runs at 1,000 ps: 91.7 mW expected at TT on the workload, with 1.2 mW for activity,
-# tree and logic changes (Power estimate in the specification)
+# Release 1.7 targets: setup at least release 1.5's, hold at least the margin of the hold
+# repair, and power within the 1.3 estimate of 91.7 mW at TT on the workload (Power estimate in
+# the specification)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0276
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0053
+
 [[goal]]
 figure = "power_mw"
-max = 93
+max = 91.7
 
 # APB handshake between pclk and core_clk
 [[crossing]]
