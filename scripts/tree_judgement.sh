@@ -61,6 +61,7 @@ fi
   grep -iE 'skew|insertion' "$out/clock_ss.txt" | head -4
   head -3 "$out/hold_buffers.txt"
   echo "cell power estimate: $power mW here, $reference_power mW on the reference (IR cell power $cell_mw mW)"
+  echo "tree stage against placement: $(python3 scripts/cell_changes.py "$results/4_place.def" "$results/$checkpoint.def")"
   echo "region cell area added since placement (um2):"
   paste <(sed -n '/^region/,$p' "$out/utilization_4_place.txt") <(sed -n '/^region/,$p' "$out/utilization_$checkpoint.txt") |
     awk -F'\t' 'NR > 1 { split($1, a, /  +/); split($2, b, /  +/); printf "  %-18s %8.1f -> %8.1f  (+%.1f), density %s\n", a[1], a[2], b[2], b[2] - a[2], b[5] }'
