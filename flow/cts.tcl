@@ -263,10 +263,6 @@ source $root/flow/clock_skew_trim.tcl
 source $root/flow/clock_gate_feeds.tcl
 feed_clock_gates $reports/5_gate_feeds.txt
 
-# Clock gates stay as the tree and the trims leave them. The repair's threshold recovery moved a
-# port queue's gate to LVT, which lengthened its enable check by 20 ps and moved its flops.
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-
 # Repair, then the skew trim with the repaired cells in place
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -64,14 +64,42 @@ global_route -start_incremental
 repair_design_with_scan_enable -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Setup repair only where a path is below the margin. Hold is repaired to a margin of its own,
-# above the tree stage's: sign-off's extraction read the release 1.5 layout's worst hold (an APB
-# input) at +4.99 ps where ours read at least +5.93, and a margin of 7 ps added 171 buffers there.
+# above the tree stage's, because sign-off's extraction reads hold a little below ours.
 if {[sta::worst_slack_cmd max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
 if {[sta::worst_slack_cmd min] < $eco_hold_margin} { repair_hold $eco_hold_margin }
-detailed_placement
 
-# Skew trim after the repair, so that it keeps the repaired setup and hold
-trim_clock_skew $reports/7_clock_trim.txt
+# Hold cells that the extracted wires no longer need
+# The tree and route stages repair hold on estimates. On the routed wires most of their cells leave
+# far more hold than the margin (1,166 of 1,338 protected pins above 30 ps at FF in one run). A
+# cell goes when the worst hold through it, less its own delay, still clears the margin by a
+# guard. The hold repair then runs once more for anything that the removals took below.
+proc path_arrival_min {pin} {
+  expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+set removed 0
+set recovered_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set name [$inst getName]
+  set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1]
+  if {![llength $paths]} continue
+  set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+  set delay [expr {[path_arrival_min [get_pins $name/Y]] - [path_arrival_min [get_pins $name/A]]}]
+  if {$slack - $delay < $eco_hold_margin + $hold_recovery_guard} continue
+  lappend recovered_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  remove_buffers [get_cells $name]
+  incr removed
+}
+foreach name [lsort -unique $recovered_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $removed hold cells removed"
+set file [open $report a]
+puts $file "hold cells removed on the extracted wires: $removed"
+close $file
+if {[sta::worst_slack_cmd min] < $eco_hold_margin} { repair_hold $eco_hold_margin }
+detailed_placement
 
 set touched [unroute_changed $before]
 puts "eco: $touched nets rerouted"
@@ -97,12 +125,16 @@ report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew >> $report
 
-# Second trim of the SRAM taps
-# The reroute moves the tap wires that the trim touched by up to about 15 ps, so the taps are
-# trimmed again on the new wires, and only the nets of the cells that change are rerouted.
+# Skew trim and second trim of the SRAM taps
+# The skew trim runs after the repair, so that it keeps the repaired setup and hold, and on the
+# rerouted wires, because the repair's moves reroute leaf nets: trimmed before the reroute, the
+# latest flop of one run moved 5.4 ps later. Its threshold swaps keep every wire. The reroute also
+# moves the tap wires that the first tap trim touched by up to about 15 ps, so the taps are trimmed
+# again on the new wires, and only the nets of the cells that change are rerouted.
 set before [placement_snapshot]
 remove_fillers
 global_route -start_incremental
+trim_clock_skew $reports/7_clock_trim.txt
 trim_sram_taps $reports/7_sram_trim_2.txt
 detailed_placement
 set touched [unroute_changed $before]

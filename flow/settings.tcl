@@ -76,7 +76,7 @@ proc load_checkpoint {name {corners {ss ff}}} {
   set_dont_use $dont_use
 }
 
-# Clock gates are dont_touch for the repair once the tree stands, and the trims swap them anyway
+# The trims swap tree cells directly, and a dont_touch cell is released for the swap
 proc swap_master {inst master} {
   set held [$inst isDoNotTouch]
   if {$held} { $inst setDoNotTouch 0 }
@@ -303,7 +303,12 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   set_dont_use $hold_delay_cells
 }
-set eco_hold_margin 7
+# Hold margin of the repair on the extracted wires. Near the margin sign-off read at most 0.94 ps
+# below us (1.5, an APB input) and 0.73 ps (the first 1.7 layout, 19 pins under 12 ps), so 6.5 ps
+# keeps +5.3 ps at sign-off.
+set eco_hold_margin 6.5
+# A hold cell is removed on the extracted wires only if its pins keep this much above the margin
+set hold_recovery_guard 3
 set eco_slew_margin 10
 set max_fanout 24
 
@@ -322,6 +327,9 @@ set clock_structure [setting_from_env CLOCK_STRUCTURE root]
 set clock_estimate_layer M6
 set clock_trunk_root BUFx24_ASAP7_75t_SL
 set clock_root_inset 0.5
+# The SRAM tap trunk stands this far from the root toward the SRAM gates (um); the trunks of 1.5
+# and of the 1.7 runs whose taps landed within 15 ps stood 30 to 37 um from it
+set clock_tap_trunk_reach 40
 set clock_trunk_leg BUFx24_ASAP7_75t_SL
 # Leg trim: the branch buffer's drive, strongest first, and one delay cell in front of it
 set clock_trim_branches {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L
