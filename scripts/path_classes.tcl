@@ -5,17 +5,21 @@ set slack_window [setting_from_env CLASS_WINDOW 100000]
 load_checkpoint $checkpoint [list ss]
 set placed [regexp {^4} $checkpoint]
 set routed [regexp {^(6|7|final)} $checkpoint]
-if {!$placed} {
-  set ::clock_tree_built 1
-  read_sdc $sdc_func
-  set_propagated_clock [all_clocks]
-}
 if {$routed} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $reports/path_classes.spef
   read_spef $reports/path_classes.spef
 } else {
   estimate_parasitics -placement
+}
+
+# The port budgets count from the mean clock arrival at the registers, so the SDC is read once the
+# wires are in. Read before them, the reference came out a few ps early and every port class
+# moved with it.
+if {!$placed} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
 }
 
 source [file join [file dirname [info script]] path_class_rules.tcl]
