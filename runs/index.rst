@@ -569,6 +569,26 @@ that sign-off judges.
      - not run
      - not run
      - `Release 1.7 roll-in and its equivalence with 1.6 <42_release_1_7_roll_in.rst>`_
+   * - release 1.7 first runs: the 1.5 flow on the rolled-in RTL (base), and repair to a 30 ps margin with the setup-aware trim (m30), with sign-off timing and the endpoint groups
+     - working tree after 4367395
+     - GDS (both), sign-off timing only (m30, 18 min)
+     - +0.7 (base), +42.0 (m30), +59.6 (m30, sign-off)
+     - 0
+     - +9.5 (m30, sign-off)
+     - 0
+     - not run
+     - 8,356 (base), 8,381 (m30)
+     - `Release 1.7 first margin run <43_release_1_7_first_margin_run.rst>`_
+   * - release 1.7 tree-stage trials: delay cells for hold, margins of 32 and 48 ps, root keep-out, SRAM tap trunk, routed trim order, hold margin, removal of unneeded hold cells (12 runs)
+     - working tree between 4367395 and d36a9ff
+     - tree stage (all), GDS (10 of 12)
+     - +38.6 to +59.6 (own extraction)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - `Release 1.7 tree-stage trials <44_release_1_7_tree_stage_trials.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
