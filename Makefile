@@ -275,6 +275,7 @@ release-1-6:
 images: picture
 	convert $(REPORTS)/final.png -resize 300x -colors 64 doc/images/layout.png
 	convert $(REPORTS)/4_place.png -resize 420x -colors 64 runs/images/placed.png
+	convert $(REPORTS)/final.png -resize 450x -colors 64 runs/images/layout_1_7.png
 
 # The test command of CI: sign-off's function checks, the flow through global placement and the
 # checks on the placed design, each counted in the closing line

@@ -76,6 +76,27 @@ lappend lines [format "%s worst SRAM offset error %.1f ps against -%d ps (tolera
   [expr {$offset_check ? ($ok ? "PASS" : "FAIL") : "REPORT"}] $worst_error $sram_clock_offset $sram_offset_tolerance \
   [expr {$offset_check ? "" : ", held at SS only"}]]
 
+# Register clock gates: the mean arrival of each gate's flops against the mean of every flop, with
+# the gates more than the SRAM tolerance away named
+source $root/flow/clock_skew_trim.tcl
+set all_mean [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops]}]
+set branch_lines {}
+set worst_branch 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_sram.u_clock_gate* [$inst getName]]} continue
+  set gated [lmap pin [flops_under $inst] { expr {"core_clk" in [get_property [get_property $pin clocks] name] ? $pin : [continue]} }]
+  if {![llength $gated]} continue
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $gated { get_property $pin arrival_max_rise }]] / [llength $gated]}]
+  set away [expr {$mean - $all_mean}]
+  if {abs($away) > abs($worst_branch)} { set worst_branch $away }
+  if {abs($away) > $sram_offset_tolerance} {
+    lappend branch_lines [format "  %-56s %4d flops, mean %.1f ps, %+.1f ps from the mean" [$inst getName] [llength $gated] $mean $away]
+  }
+}
+lappend lines [format "REPORT register clock gates: worst branch mean %+.1f ps from the mean of every flop (%.1f ps), %d beyond %d ps" \
+  $worst_branch $all_mean [llength $branch_lines] $sram_offset_tolerance]
+lappend lines {*}$branch_lines
+
 set file [open $reports/clock_report_$corner.txt w]
 puts $file [join $lines \n]
 close $file

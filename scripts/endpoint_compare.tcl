@@ -12,12 +12,14 @@ set near_window 100
 # load_checkpoint reads the SDC named here, so the mode's own takes the functional one's place.
 set sdc_func $root/constraints/stlb_$mode.sdc
 load_checkpoint final [list ss]
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $reports/endpoint_compare.spef
 read_spef $reports/endpoint_compare.spef
+
+# Constraints once the wires are in, so the port budgets' reference arrival is the extracted one
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 
 # The database keeps the backslashes of escaped names, the timer's names have none. Both tables
 # are keyed by the timer's form.

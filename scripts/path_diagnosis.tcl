@@ -1,12 +1,14 @@
 # Worst setup path of each class on a final layout at SS, taken apart into clock and data paths
 source [file join [file dirname [info script]] .. flow settings.tcl]
 load_checkpoint final [list ss]
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $reports/path_diagnosis.spef
 read_spef $reports/path_diagnosis.spef
+
+# Constraints once the wires are in, so the port budgets' reference arrival is the extracted one
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] path_class_rules.tcl]
 
 # The functional constraints hold scan_en at 0, so its class never has a path in this mode.
