@@ -15,8 +15,9 @@ a review of the release 1.4 area recovery against the requirements, the plan and
 built, by a reviewer who had no part in it (*Release 1.4 area recovery* of the plan review). Rows R31
 to R35 are the findings of the same kind of review of the release 1.5 clock structure (*Release
 1.5 clock structure* of the plan review). Rows R36 to R40 are the findings of the same kind of
-review of the release 1.6 functional ECO (*Release 1.6 functional ECO* of the plan review). Each
-fix is part of
+review of the release 1.6 functional ECO (*Release 1.6 functional ECO* of the plan review). Rows
+R41 to R45 are the findings of the same kind of reading of the release 1.7 respin (*Release 1.7
+respin* of the plan review). Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -445,6 +446,62 @@ model properties by name.
      - Own estimate at the ECO placement: 0.72 mV at the worst new cell, 1.86 mV at the worst
        clock leaf (1.79 mV on 1.5). Sign-off: 5.64 mV on VDD and 4.62 mV on VSS (5.65 and 4.62 mV
        in 1.5), so the chip's share stays 2.19% (*Release 1.6 sign-off*).
+   * - R41
+     - Merge and wakeup's worst path captures on the replay gate's branch 28.4 ps before it
+       launches, and a rule on the gate's arrival against the mean passes with nothing changed.
+     - high
+     - Judged on the failing path: a gate whose flops capture a path below the margin more than
+       the skew aim early takes a feed from the launching flops' branch with a threshold trim,
+       under the trim's setup and hold rules; the clock report gives each class's clock
+       difference, unshared length and OCV.
+     - The early capture was already 28.3 ps in 1.4, where the path read +74.1 ps, so the loss was
+       in its data (*Release 1.7 diagnosis*). With the margin repair no gate met the condition at
+       the tree stage and none moved (*Release 1.7 tree-stage trials*). Merge and wakeup reads
+       +42.4 ps in our extraction, and its endpoint +66.1 ps at sign-off (the MSHR file's worst sign-off endpoint +63.4 ps); the per-class clock figures of the
+       1.7 layout are in *Release 1.7 sign-off*.
+   * - R42
+     - The repair margin comes from one difference between our extraction and sign-off, which is
+       not the same for every endpoint group.
+     - high
+     - The difference is taken per endpoint group on the first routed run, and the margin is set
+       by the least favourable group.
+     - 20,454 endpoints compared on the first routed run: register data pins read at most 3.7 ps
+       below us near the worst, so the margin is 32 ps (*Release 1.7 first margin run*); whole
+       sign-off setup +45.3 ps (*Release 1.7 sign-off*).
+   * - R43
+     - A trim or gate move that slows a capture leaf costs hold on the paths into it, the
+       scan-in path included, and was checked for setup only.
+     - high
+     - A step is kept only if every captured hold check keeps +5.3 ps at SS and FF without a new
+       buffer and every launched path keeps the margin; hold cells are counted by cause.
+     - Trim reports with each step's launched setup and captured hold before and after: 60 steps
+       at the tree stage and 209 after routing, 3 refused (*Release 1.7 tree-stage trials*); 1,024
+       hold cells by cause (260 scan-in, 751 data, 8 SRAM input, 5 other) against 1,301 in 1.6;
+       whole sign-off hold +9.6 ps at FF in both modes.
+   * - R44
+     - A later RTL change that moves logic across a register cannot be proved against the 1.6
+       netlist, while the function target asks for that proof.
+     - medium
+     - The roll-in is a commit of its own, proved against the 1.6 final netlist; a later change
+       is proved the same way if it keeps every register, or covered by the bench and sign-off's
+       equivalence.
+     - Roll-in 67a2139 proved equivalent to the 1.6 final netlist with scan held off, and the 1.5
+       netlist seen to differ (*Release 1.7 roll-in and its equivalence with 1.6*). No later RTL
+       change was made, so the proof covers the release RTL; sign-off's equivalence passes on the
+       1.7 netlist.
+   * - R45
+     - The drop target has no margin at a leaf beside the root, and the margin repair adds cells
+       in the front-end strip, while routing was gated on skew and setup only.
+     - medium
+     - Each tree-stage judgement adds the own static IR estimate at the root's leaves and the
+       front-end cells against the 1.6 final layout, and each region's added cell area.
+     - Tree-stage estimates of every trial (*Release 1.7 tree-stage trials*): the front-end cells
+       read as on the 1.5 tree stage, but a leaf 7.5 um from the root reads 2.28 mV on VDD
+       against 1.79 mV at 1.6's; the root keep-out tried against it was undone by the legalizer.
+       Front-end cell area +49.2 um2 at the tree stage, densities at most 65.2% on the final layout (channel 0 north). Sign-off:
+       7.02 mV on VDD at that leaf and 4.72 mV on VSS, above 1.6's 5.64 and 4.62 mV, so the
+       chip's share falls from 2.19% to 2.00% of the 3% budget, stated in the integration notes
+       (*Release 1.7 sign-off*). Open.
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

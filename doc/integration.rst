@@ -8,9 +8,10 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.6 is the block of release 1.5 with one more event counter, built as an ECO on the 1.5
-layout in the same slot with the same abstract, and what it changes for the chip and for software
-is in `Release 1.6`_ below. Release 1.5 is the block of release 1.4 with a new clock tree and scan
+Release 1.7 is a respin of release 1.6 in the same slot with the same abstract and register map,
+and what it changes for the chip is in `Release 1.7`_ below. Release 1.6 is the block of release
+1.5 with one more event counter, built as an ECO on the 1.5 layout in the same slot with the same
+abstract, and what it changes for the chip and for software is in `Release 1.6`_ below. Release 1.5 is the block of release 1.4 with a new clock tree and scan
 order, in the same slot with the same abstract, and what it changes for the chip is in `Release
 1.5`_ below. Release 1.4
 is the block on a smaller outline, and what it changes for the chip is in `Release 1.4`_ below. Release 1.3.1 is the layout of release 1.3 signed off with a corrected testbench, and its views
@@ -464,6 +465,70 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.7
+===========
+
+Release 1.7 is a full respin of the block with the function and register map of 1.6, ``EVENT 12``
+included. Its RTL is proved equivalent to the 1.6 final netlist with scan held off (*Release 1.7
+roll-in and its equivalence with 1.6* in the runs). It was laid out again from synthesis on the 1.5
+floorplan, with the setup repair aimed at a margin and a new skew trim (*Release 1.7 tree-stage
+trials*). The abstract LEF ``stlb.lef`` is byte-identical to 1.5's (and so to 1.6's). The figures
+below come from the whole sign-off (*Release 1.7 sign-off*) and from ``make views``, ``make
+views-check``, ``make views-compare`` and ``make views-report`` on the same build.
+
+What the chip must take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - netlist, DEF, GDS, SPEF
+     - New, from the respin.
+   * - timing models
+     - The four Liberty models are new. Each stays within 0.37 ps of the block at its compared
+       ports (``make views-compare``).
+   * - hand-off SDCs
+     - New files of the same names and budgets. Each names the register nearest the new mean
+       clock arrival as the reference of its port delays, so the lines differ.
+   * - clock latency
+     - The mean ``core_clk`` register arrival behind the pin is 187.9 ps at SS and 126.8 ps at FF,
+       against 195.3 and 131.8 ps in 1.6, and the model's latency is 141.7 to 223.9 ps at SS and
+       87.9 to 161.2 ps at FF. The ``pclk`` mean is 60.5 ps at SS and 40.7 ps at FF (44.3 and 29.9 ps
+       in 1.6). A chip tree balanced to the 1.6 latency takes the new figures from the models.
+
+What holds from 1.6: the slot (134.352 x 280.800 um), every pin and its layer, the M7 supply
+straps and their offsets, the port names and budgets, the clocks and their periods, the reset and
+scan scheme (8 chains, the same scan ports), and the register map with ``EVENT 12`` at 0x050.
+The static drop share changes: the block's drop is 7.02 mV on VDD
+(1.00%) and 4.72 mV on VSS (0.67%), against 5.64 and 4.62 mV in 1.6, so the chip may take 2.00%
+of the 3% budget on VDD, down from 2.19%. The functional SS model leaves 60.2 ps of hold room at the lookup inputs against the
+mean arrival (64.8 ps in 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.7
+     - Release 1.6
+   * - setup / hold slack, worst over modes and corners
+     - +45.3 ps (SS) / +9.6 ps (FF)
+     - +15.9 / +9.4 ps
+   * - power at TT on the workload (estimate), clock power
+     - 90.7 mW, 3.21 mW
+     - 91.0 mW, 3.38 mW
+   * - ``core_clk`` insertion, SS / FF (own clock script)
+     - 243.4 / 165.9 ps
+     - 250.8 / 165.6 ps
+   * - ``core_clk`` skew over the flops, SS / FF
+     - 24.6 / 28.6 ps
+     - 22.0 / 24.8 ps
+   * - ``scan_en`` in shift, worst slack at SS / FF (own script)
+     - +165.1 / +61.6 ps
+     - +182.3 / +70.6 ps
 
 Release 1.6
 ===========

@@ -778,6 +778,37 @@ The latency of each region's flops lies between 227.5 and 249.3 ps at SS and bet
 static drop at the root, from the own estimate at the tree stage, is 0.54 mV on VDD and 0.90 mV
 on VSS, against 1.75 and 3.38 mV at the 1.4 root in channel 0.
 
+Clock and repair from release 1.7
+---------------------------------
+
+Release 1.7 keeps the 1.5 structure (root at the pin, the builder's tree below it, SRAM taps on a
+net of their own, scan by clock leaf) and changes what follows the tree.
+
+- The SRAM tap trunk stands 40 um from the root toward the middle of the SRAM gates
+  (``clock_tap_trunk_reach``), no longer beside the builder's central buffer. When the builder put
+  that buffer in the south band, 109 um from the root, the bank 1 taps hung 200 to 225 um from the
+  trunk and one stayed 16.7 ps late after every trim. At 40 um, as the 1.5 trunk stood, the worst
+  macro lands within 10.3 ps at SS.
+- The setup repair runs first, then the skew trim. A leaf may take a slower threshold only if
+  every path that its flops launch keeps the setup margin, and a clock gate's own enable check
+  counts too, because a slower gate has a longer setup time. A step is kept only if every hold
+  check that the leaf captures, scan-in pins from the previous leaf of a chain included, keeps
+  +5.3 ps at SS and FF without a new buffer (``trim_hold_floor``); the functional constraints time
+  the scan-in pins, so one session covers both modes. Leaves that capture the worst setup are
+  trimmed first. The trim runs at the tree stage and again on the rerouted wires after the routed
+  repair, and prints each step with the worst launched setup and the worst captured hold.
+- A register clock gate whose flops capture a path below the margin more than the 22 ps skew aim
+  before it launches takes its clock from a net that the launching flop's clock passes below the
+  point where the two clock paths part, with its threshold as a fine trim, if the failing path
+  gains, the paths that the gate's flops launch keep the margin, the paths that they capture keep
+  the hold floor, and no flop becomes the latest. In release 1.7 no gate met the condition after
+  the margin repair, so none moved.
+- Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the rest of
+  the flow leaves out. On the extracted wires a hold cell is removed when the worst hold through
+  it, less its own delay, clears the routed margin by 3 ps, and the repair then runs once more.
+  The tree and route stages repair on estimates, and on the routed wires most of their cells left
+  more than 30 ps of hold. The release layout keeps 1,024 hold cells.
+
 Clock gating and scan
 ---------------------
 
@@ -1010,6 +1041,26 @@ and the worst path is the invalidation request from its pin into the invalidatio
 worst hold path in both modes is a scan path from a response register into a parked-load entry,
 at FF. Paths
 through the macros are estimates, because the SRAM timing views are typical only.
+
+Setup margin
+------------
+
+From release 1.7 the setup repair at placement, after the tree and after routing aims at 32 ps in
+our extraction instead of 0. Sign-off's own extraction reads setup differently from ours, and not
+by the same amount everywhere, so the margin comes from the endpoint group that reads least
+favourably. On the first routed 1.7 layout every functional endpoint that sign-off times was
+compared with ours (*Release 1.7 first margin run*). Among the endpoints within 100 ps of our worst
+slack, sign-off read at most 3.7 ps below us on register data pins, at least 3.5 ps above on
+clock-gate enables, and SRAM inputs and output ports had no endpoint there. The margin for the
+target of +27.6 ps is therefore 27.6 + 3.7 = 31.3 ps, rounded to 32 ps. The aim of +43.8 ps
+would need 47.5 ps, and a trial at 48 ps left 36 ps of skew after the trim, so the aim is not
+forced through the margin.
+
+The repair makes no endpoint worse than the margin, and the skew trim after it keeps every launched
+path at the margin, so the routed layout's worst slack lies above the margin in our extraction.
+Hold is repaired to 5 ps at the tree and route stages and to 6.5 ps on the extracted wires, since
+near the margin sign-off read hold at most 0.94 ps below ours (1.5) and 0.73 ps (1.7), which
+keeps the +5.3 ps target.
 
 One layout for both grades
 --------------------------
@@ -2282,3 +2333,26 @@ by the whole sign-off of the ECO configuration (*Release 1.6 sign-off*).
 The patches, the ECO stage and its sign-off configuration stand at the release commit d8472a7,
 where ``make signoff`` builds and signs off both 1.5 and 1.6 (*Release 1.6 rebuild*). Release 1.7
 rolled the change into the RTL and the testbench.
+
+Release 1.7
+-----------
+
+Release 1.7 is a respin on the 1.5 outline, pins, grid, macros and abstract. It changes no
+function, port or cycle of release 1.6. It has two jobs.
+
+* The RTL and the testbench become those of the product that ships. The 1.6 patches are rolled
+  into ``rtl/`` and ``tb/`` and nothing more, and the rolled-in RTL is proved equivalent to the
+  1.6 final netlist with scan held off (*Release 1.7 roll-in and its equivalence with 1.6*). No
+  later RTL change was made.
+* The setup margin that 1.5 and 1.6 spent is given back. Sign-off read +43.8 ps in 1.4, +27.6 ps
+  in 1.5 and +15.9 ps in 1.6. From 1.4 to 1.5 the losses were mostly in the data paths, since every
+  repair stopped at 0 ps in our extraction, and from 1.5 to 1.6 they were the ECO's new loads
+  (*Release 1.7 diagnosis*). The repair now aims at a 32 ps margin set by the least favourable
+  endpoint group (`Setup margin`_), and the skew trim runs after it and keeps what it gained
+  (`Clock and repair from release 1.7`_).
+
+The flow also takes the kit's delay cells for hold and removes, on the extracted wires, the hold
+cells that the estimates of the earlier stages added and the routed layout no longer needs, so the
+block keeps fewer hold cells than 1.6 (1,024 against 1,301). The SRAM tap trunk stands 40 um from
+the root. Each change was judged at the tree stage before routing (*Release 1.7 tree-stage
+trials*), and the release was signed off whole (*Release 1.7 sign-off*).

@@ -2,10 +2,13 @@
 Seaside-STLB releases
 =====================
 
-Release 1.6 (commit d8472a7) is the current release: release 1.5 with one more event counter,
+Release 1.7 is the current release: a respin of release 1.6 on the 1.5 outline
+and abstract, with ``EVENT 12`` rolled into the RTL and the testbench and the setup margin given
+back, signed off at 1.0 GHz (*Release 1.7 sign-off* in the runs). ``make signoff`` at that commit
+rebuilds and signs it off. Release 1.6 (commit d8472a7) is release 1.5 with one more event counter,
 ``EVENT 12`` (lost bank slots), built as an all-layer ECO on the 1.5 final database and signed off
-at 1.0 GHz (*Release 1.6 sign-off* in the runs). ``make signoff`` at that commit rebuilds and signs
-off both 1.5 and 1.6. Release 1.5 (commit aeed08d) is release 1.4 with a clock tree built
+at 1.0 GHz (*Release 1.6 sign-off*). ``make signoff`` at that commit rebuilds and signs off both
+1.5 and 1.6. Release 1.5 (commit aeed08d) is release 1.4 with a clock tree built
 again for its outline and the scan chains ordered by clock leaf, signed off at 1.0 GHz
 (*Release 1.5 sign-off*). Release 1.4 (commit 0b0fc49) is release 1.3.1 on a
 smaller outline, signed off at 1.0 GHz (*Release 1.4 sign-off*). Release 1.3.1 is the signed-off 1.0 GHz grade on the 1.0 outline, which serves the 900 MHz
@@ -20,6 +23,65 @@ that gates each SRAM's clock and builds the clock tree again, with the function 
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.7
+===========
+
+Release 1.7 is a respin. ``rtl/`` is the 1.5 RTL with the 1.6 RTL patch applied and nothing more,
+proved equivalent to the 1.6 final netlist with scan held off, and ``tb/`` is the 1.6 testbench,
+locked. The function, register map, outline, pins, grid, macros and abstract are those of 1.6. The
+flow repairs setup to a 32 ps margin in our extraction, set by the endpoint group that reads least
+favourably against sign-off, and runs a skew trim after the repair that keeps the margin and the
+hold target. Hold repair takes the kit's delay cells and drops, on the routed wires, the cells that
+the earlier stages' estimates added and the layout no longer needs. The SRAM tap trunk stands 40 um
+from the root. What the chip changes is in *Release 1.7* of the integration notes: new netlist, DEF,
+GDS, SPEF, models and SDCs, with the same names, budgets, slot and abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.7
+     - Release 1.6
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed (*Release 1.7 sign-off*, attempt 2, commit 1080b67, record written)
+     - SIGNOFF PASS, 29 checks passed
+   * - setup at SS, hold at FF
+     - +45.3 ps, +9.6 ps
+     - +15.9 ps, +9.4 ps
+   * - power at TT on the workload (estimate), clock
+     - 90.7 mW, 3.21 mW
+     - 91.0 mW, 3.38 mW
+   * - static drop VDD / VSS
+     - 7.02 / 4.72 mV
+     - 5.64 / 4.62 mV
+   * - insertion, skew at SS (own clock script)
+     - 243.4 ps, 24.6 ps
+     - 250.8 ps, 22.0 ps
+   * - SRAM clock offsets at SS
+     - within 10.3 ps of 50 ps
+     - within 1.6 ps
+   * - hold cells
+     - 1,024
+     - 1,301
+
+Open in release 1.7:
+
+* One path class ends more than 10 ps below 1.5: AXI out, +141.9 ps against +165.1 ps, on a weak
+  output buffer that the power recovery left because the path keeps far more than the margin.
+  Five classes are more than 10 ps below 1.4, each with its cause in *Release 1.7 sign-off*.
+* The static drop rose to 7.02 mV on VDD (1.00%) at a leaf that the tree builder put 7.5 um from
+  the root, and to 4.72 mV on VSS, so the chip's share falls from 2.19% to 2.00%. The one structure
+  tried against it (a keep-out round the root) was undone by the legalizer.
+* On this layout sign-off reads up to 20 ps below our extraction on input-port paths into
+  registers, more than the first margin run showed, so the 32 ps margin does not by itself hold
+  +27.6 ps on every endpoint; sign-off's worst is +45.3 ps.
+* The SRAM offsets at TT and FF are 25.8 and 34.6 ps (held at SS only), above 1.6's 18.5 and 28.0.
+* The 1.6 testbench's listed gaps stand: the lost-slot register's reset, the counter's wrap and the
+  three surviving mutants. The bench is locked with a pending row for every test.
+* The items of 1.5 and 1.6 below stand, except those that 1.7 closed: the setup margin and the path
+  classes of 1.6, and the spread of the 1.6 flops over chain 2.
 
 Release 1.6
 ===========

@@ -1,5 +1,5 @@
 Release 1.7 first margin run: our extraction against sign-off by endpoint group
-==============================================================================
+===============================================================================
 
 The rolled-in RTL (commit 67a2139) was first laid out twice from synthesis to GDS in
 ``build/stlb``, eight threads each:

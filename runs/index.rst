@@ -589,6 +589,16 @@ that sign-off judges.
      - not run
      - not measured
      - `Release 1.7 tree-stage trials <44_release_1_7_tree_stage_trials.rst>`_
+   * - release 1.7 whole sign-off with the record (attempt 2; attempt 1 on the r17 layout stopped after timing)
+     - 1080b67 (flow of d36a9ff)
+     - GDS, whole sign-off, SIGNOFF PASS, 28 checks, 48.9 min
+     - +45.3 (sign-off), +42.4 (own)
+     - 0
+     - +9.6
+     - 0
+     - 0 (sampled windows)
+     - 8,160 (sign-off)
+     - `Release 1.7 sign-off <45_release_1_7_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
