@@ -206,7 +206,7 @@ launched setup of 77.9 ps after a step. The routed trim took 209 steps and refus
 its flops would have become the latest, and its worst launched setup after a step was 49.0 ps.
 
 *Hold cells.* The hold repair on buffers alone needed 1,404 cells in m30. With the kit's delay
-cells one cell does the work of a buffer and a half (x1: 1,161). Moving the tap trunk changed the
+cells the count fell to 1,161 (x1). Moving the tap trunk changed the
 tree and brought the count back to 1,338 to 1,438 (k2 to k6). Raising the trim's hold floor to 7 ps
 (k4) made it worse, and lowering the routed hold margin from 7 to 6.5 ps (k6) saved 15. The cause
 was found in the protected pins: on the routed wires 1,166 of the 1,338 protected pins of k6 had
