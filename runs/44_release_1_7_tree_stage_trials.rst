@@ -205,6 +205,27 @@ captured hold before and after. In k7 the tree stage took 60 steps and refused n
 launched setup of 77.9 ps after a step. The routed trim took 209 steps and refused 3, each because
 its flops would have become the latest, and its worst launched setup after a step was 49.0 ps.
 
+The first lines of the tree stage's and the routed trim's reports of k7 and the release layout
+(``5_clock_trim.txt``, ``7_clock_trim.txt``)::
+
+    skew trim at SS: flops 217.2 to 245.4 ps, aim 22.0 ps, floor 223.4 ps, setup margin 32.0 ps, hold floor 5.3 ps
+      cell                             from                 -> to                   flops arrival ps                  launched setup    captured hold
+      clkbuf_leaf_22_clock_trunk       BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L     32 223.3-225.2 -> 230.7-232.6   94.6 ->   86.4   17.3 ->   15.3
+    after 60 swaps (0 refused): flops 223.2 to 245.4 ps, skew 22.2 ps
+      u_events.g_counter\[5\].u_gate.u_icg ICGx8DC_ASAP7_75t_L -> ICGx8DC_ASAP7_75t_R  32 216.6-219.4 -> 229.6-232.3   69.6 ->   68.9   16.0 ->   11.1
+      clkbuf_4_0__f_clock_trunk        BUFx12f_ASAP7_75t_L  -> BUFx12f_ASAP7_75t_R    177 214.4-235.4 -> 225.1-247.5   63.6 ->   51.2   14.6 ->   11.1  refused (late)
+    after 209 swaps (3 refused): flops 219.2 to 242.6 ps, skew 23.4 ps
+
+and the gate-feed report (``5_gate_feeds.txt``)::
+
+    clock gate feeds at SS: setup margin 32.0 ps, early capture beyond 22.0 ps, latest flop 245.3 ps
+    gates moved: 0
+
+EVENT 12 is built by the tree stage like the other counters. All thirteen counter gates end as
+``ICGx8DC_ASAP7_75t_R``, since the trims slowed each of them from SLVT, and the counter's 32 flops
+joined the chains by clock leaf with the rest (chains 0 to 6 hold 1,311 to 1,346 flops, 2.7%
+apart).
+
 *Hold cells.* The hold repair on buffers alone needed 1,404 cells in m30. With the kit's delay
 cells the count fell to 1,161 (x1). Moving the tap trunk changed the
 tree and brought the count back to 1,338 to 1,438 (k2 to k6). Raising the trim's hold floor to 7 ps
