@@ -2,7 +2,7 @@
 Seaside-STLB releases
 =====================
 
-Release 1.7 is the current release: a respin of release 1.6 on the 1.5 outline
+Release 1.7 (commit 6978a94) is the current release: a respin of release 1.6 on the 1.5 outline
 and abstract, with ``EVENT 12`` rolled into the RTL and the testbench and the setup margin given
 back, signed off at 1.0 GHz (*Release 1.7 sign-off* in the runs). ``make signoff`` at that commit
 rebuilds and signs it off. Release 1.6 (commit d8472a7) is release 1.5 with one more event counter,
@@ -65,6 +65,9 @@ GDS, SPEF, models and SDCs, with the same names, budgets, slot and abstract.
    * - hold cells
      - 1,024
      - 1,301
+
+Rebuilt in a fresh clone of 6978a94: SIGNOFF PASS in 40.1 minutes, byte-identical but for the GDS
+header date (*Release 1.7 rebuild*).
 
 Open in release 1.7:
 

@@ -180,6 +180,32 @@ as timed, 36.4 ps with the CPPR credit of 11.6 ps, with unshared parts of 153.8 
 13.5 ps of OCV on them. That endpoint reads +66.1 ps at sign-off. The replay gate's paths are no
 longer the class's worst, and the gate-feed step found no gate to move at the tree stage.
 
+The clock part of each class's worst path on the release layout (``make path-diagnosis``,
+``build/stlb/reports/diagnosis/path_diagnosis.txt``, ps; the 1.4 to 1.6 figures are in *Release
+1.7 diagnosis*). The difference is capture minus launch as timed, the unshared lengths are the
+derated launch and capture parts below the point where the two clock paths part, and OCV is the
+derate on them::
+
+    class                    slack  launch capture  differ  unsh L  unsh C     OCV    CPPR
+    lookup in                107.9   225.1   141.9   -83.2   139.4    67.9    10.2     0.0
+    response out             167.5   220.9   192.2   -28.7    98.8    87.6     9.3    17.5
+    control in                64.3   225.1   190.8   -34.3   181.7   153.1    16.7     0.0
+    control out              217.9   229.8   192.2   -37.6   186.5   154.5    17.0     5.6
+    AXI in                    44.7   225.1   189.1   -35.9   181.7   151.4    16.6     0.0
+    AXI out                  141.9   228.1   192.2   -35.9   184.8   154.5    16.9     5.6
+    APB and scan ports        96.3   225.1   188.1   -37.0   139.4   114.0    12.6     0.0
+    SRAM read stage           94.8   175.6   191.7    16.1   132.3   154.0    14.4     5.6
+    walk cache read           91.4   182.0   200.5    18.4   138.7   162.8    15.2     5.6
+    SRAM gate enables         99.6   220.6   128.0   -92.6   177.3    90.3    13.2     5.6
+    merge and wakeup          42.4   239.4   191.3   -48.0   153.8   117.3    13.5    11.6
+    walker and walk cache     70.1   225.9   152.7   -73.2   182.5   115.0    14.7     5.6
+    bank and fill             98.0   220.6   157.8   -62.7   177.3   120.1    14.8     5.6
+    other registers           50.2   226.8   190.2   -36.6    89.4    71.2     8.0    18.3
+
+An input port's path launches at the port budgets' reference register as an external delay and
+gets no CPPR credit, an output port's path captures there, and the macro and gate classes capture
+at a macro's or a gate's clock pin, early by design.
+
 Our extraction against sign-off
 -------------------------------
 

@@ -599,6 +599,16 @@ that sign-off judges.
      - 0 (sampled windows)
      - 8,160 (sign-off)
      - `Release 1.7 sign-off <45_release_1_7_signoff.rst>`_
+   * - release 1.7 rebuild: ``make signoff`` in a fresh clone of the release commit
+     - 6978a94
+     - GDS, own checks, views, whole sign-off, SIGNOFF PASS, record 19 of 19, 40.1 min
+     - +45.3 (sign-off)
+     - 0
+     - +9.6
+     - 0
+     - 0 (sampled windows)
+     - 8,160 (sign-off)
+     - `Release 1.7 rebuild <46_release_1_7_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
