@@ -31,3 +31,32 @@ sim:
 	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(SIM_TEST).log 2>&1; status=$$?; \
 	tail -3 $(SIM_DIR)/$(SIM_TEST).log; \
 	[ $$status -eq 0 ] && tail -2 $(SIM_DIR)/$(SIM_TEST).log | grep -q '^BENCH PASS'
+
+# Unit bench of the event counters: each counter wraps at 2^32. The variants are bad inputs,
+# counters that saturate or stop, and the bench must fail on each of them.
+WRAP_DIR ?= build/wrap
+WRAP_SOURCES := rtl/stlb_pkg.sv rtl/stlb_clock_gate.sv
+WRAP_VARIANTS := saturate stop
+
+.PHONY: wrap-bench wrap-bench-variants
+wrap-bench:
+	@mkdir -p $(WRAP_DIR)
+	@printf '%s\n' $(WRAP_SOURCES) rtl/stlb_events.sv tb/stlb_events_wrap_tb.sv > $(WRAP_DIR)/wrap.f
+	$(POPPY) sim -f $(WRAP_DIR)/wrap.f $(SIM_CELLS) --timescale 1ns/1ps --top stlb_events_wrap_tb --seed $(SIM_SEED) \
+	  +seed=$(SIM_SEED) > $(WRAP_DIR)/wrap.log 2>&1; status=$$?; \
+	tail -2 $(WRAP_DIR)/wrap.log; \
+	[ $$status -eq 0 ] && tail -1 $(WRAP_DIR)/wrap.log | grep -q '^WRAP PASS'
+
+wrap-bench-variants:
+	@mkdir -p $(WRAP_DIR)
+	@for variant in $(WRAP_VARIANTS); do \
+	  python3 scripts/events_variant.py $$variant rtl/stlb_events.sv $(WRAP_DIR)/$$variant/stlb_events.sv || exit 1; \
+	  printf '%s\n' $(WRAP_SOURCES) $(WRAP_DIR)/$$variant/stlb_events.sv tb/stlb_events_wrap_tb.sv > $(WRAP_DIR)/$$variant.f; \
+	  $(POPPY) sim -f $(WRAP_DIR)/$$variant.f $(SIM_CELLS) --timescale 1ns/1ps --top stlb_events_wrap_tb --seed $(SIM_SEED) \
+	    +seed=$(SIM_SEED) > $(WRAP_DIR)/$$variant.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^WRAP FAIL' $(WRAP_DIR)/$$variant.log && grep -q 'reads' $(WRAP_DIR)/$$variant.log; then \
+	    echo "wrap bench on $$variant counters: fails as it must ($$(grep -c '^ERROR: .* reads' $(WRAP_DIR)/$$variant.log) mismatches)"; \
+	  else \
+	    echo "wrap bench on $$variant counters: did not fail with mismatches (exit $$status), log in $(WRAP_DIR)/$$variant.log"; exit 1; \
+	  fi; \
+	done
