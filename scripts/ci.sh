@@ -36,6 +36,8 @@ signoff_verdict() {
 
 mkdir -p build/ci
 step function signoff_verdict signoff/stlb.toml build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+step wrap make wrap-bench
+step wrap-variants make wrap-bench-variants
 step flow make place-global
 step floorplan make check-floorplan
 step equivalence make equivalence EQUIV_NETLIST=build/stlb/4_1_global.v
