@@ -1886,6 +1886,28 @@ one walk replay oldest first, and that no old translation is seen in the cycle o
 later. Responses before that cycle may be old or new. The testbench changes a page table
 entry only together with an invalidation, or for pages not yet looked up, as the core would.
 
+Order across walks and counter wrap
+-----------------------------------
+
+Two rules that follow from the sections above are checked at the ports in their own form.
+
+Loads replay one per cycle, oldest first among all loads whose walk is done (see `Result,
+replay and free`_). A walk is done before its first replay is picked, and replays keep their order
+from the pick to the pins. So once a walk has answered its first replay, every load still parked
+on it competes with the replays of every other walk. If load X is older than load Y, X's walk has
+answered its first replay, and Y is answered after that, then X must be answered before Y. For
+example, loads 0x10 and 0x14 park on walk A and load 0x12 on walk B. Walk A ends first and
+answers 0x10, and walk B ends a cycle later. Then 0x12 must come before 0x14. IDs compare across
+the wrap bit as in `Function`_, so 0x7F is older than 0x80, and 0xFF is older than 0x00.
+
+Every event counter wraps at 2^32. A counter that reads *v* and takes *n* events reads
+(*v* + *n*) mod 2^32, so 0xFFFF_FFFE plus three events reads 0x0000_0001, and a counter never
+saturates or stops at 0xFFFF_FFFF. An event in cycle *t* is in the count from cycle *t* + 2, one
+cycle in the step register and one in the counter. At three lookups a cycle, the fastest counter
+needs 1.4 s to wrap, far beyond any run of the block's testbench. A unit testbench of the event
+logic therefore presets each counter just below 2^32, and below bits 8, 16 and 24, and counts
+across with increments of every size the counter can take.
+
 Runs
 ----
 
