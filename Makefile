@@ -271,6 +271,13 @@ release-1-6:
 	@test -d $(RELEASE_1_6)/.git || git clone -q --no-checkout . $(RELEASE_1_6)
 	@cd $(RELEASE_1_6) && git checkout -q d8472a7 && $(MAKE) --no-print-directory eco-layout THREADS=$(THREADS)
 
+# Age-matrix write cases of the parked-load buffer over the bench runs (a probe bound into the
+# buffer, outside the sign-off bench): make age-cases AGE_TESTS=replay_order
+AGE_TESTS ?=
+.PHONY: age-cases
+age-cases:
+	scripts/age_cases.sh -o build/age/cases $(AGE_TESTS)
+
 # Committed pictures: the README's layout and the placement view of the run records
 images: picture
 	convert $(REPORTS)/final.png -resize 300x -colors 64 doc/images/layout.png

@@ -474,6 +474,74 @@ package stlb_ref_pkg;
       end
     endfunction
 
+    // Replays across walks, oldest first among the loads whose walk is done. A test that runs
+    // groups at the same time parks every load of a group on the group's walk before the walk
+    // ends, so from the pick of the group's first replay on, each member still waiting is ready.
+    // A load of another group answered after that first replay must then not pass an older
+    // member. Every replay takes the same number of cycles from the pick to the pins, so answer
+    // cycles stand in for pick cycles. Flushed loads have no answer cycle and are left out.
+    function void check_across(longint cycle);
+      load_record older_members[$];
+      load_record younger_members[$];
+      longint first[int];
+      int pairs;
+      int breaks;
+      pairs = 0;
+      breaks = 0;
+      foreach (groups[g]) begin
+        older_members = groups[g].items;
+        first[g] = -1;
+        foreach (older_members[i]) begin
+          if (older_members[i].response_cycle >= 0 &&
+              (first[g] < 0 || older_members[i].response_cycle < first[g])) begin
+            first[g] = older_members[i].response_cycle;
+          end
+        end
+      end
+      foreach (groups[older_group]) begin
+        if (first[older_group] < 0) begin
+          continue;
+        end
+        older_members = groups[older_group].items;
+        foreach (groups[younger_group]) begin
+          if (younger_group == older_group) begin
+            continue;
+          end
+          younger_members = groups[younger_group].items;
+          foreach (older_members[i]) begin
+            foreach (younger_members[j]) begin
+              if (check_pair(older_members[i], younger_members[j], first[older_group], pairs)) begin
+                breaks++;
+                if (breaks <= 8) begin
+                  fail(cycle, $sformatf("groups %0d and %0d: ID %02h (answered %0d, its walk from %0d) is older than ID %02h (answered %0d)",
+                                        older_group, younger_group, older_members[i].lqid,
+                                        older_members[i].response_cycle, first[older_group],
+                                        younger_members[j].lqid, younger_members[j].response_cycle));
+                end else begin
+                  errors++;
+                end
+              end
+            end
+          end
+        end
+      end
+      if (pairs != 0) begin
+        $display("replay order across walks checked for %0d pairs of loads, %0d out of order", pairs, breaks);
+      end
+    endfunction
+
+    // a load of a walk that was already answering, against a younger load answered in between
+    function bit check_pair(load_record older, load_record younger, longint walk_answered, inout int pairs);
+      if (older.response_cycle < 0 || younger.response_cycle < 0 || !lqid_older(older.lqid, younger.lqid)) begin
+        return 1'b0;
+      end
+      if (younger.response_cycle <= walk_answered) begin
+        return 1'b0;
+      end
+      pairs++;
+      return younger.response_cycle < older.response_cycle;
+    endfunction
+
     function void check_drained(longint cycle);
       foreach (live[id]) begin
         fail(cycle, $sformatf("no answer: %s", live[id].image()));

@@ -1877,6 +1877,14 @@ module stlb_tb;
     int order[$];
     int count;
     l2_settings(2, 20, 100);
+
+    // Age-matrix writes come first, while no parked entry has been used yet.
+    age_replay_holes();
+    age_flush_holes();
+    age_unassigned();
+    for (int variant = 0; variant < 4; variant++) begin
+      age_entries_11_27(variant / 2, variant % 2);
+    end
     warm_pool(24, 0, 0);
 
     // loads parked on one walk replay oldest first, whatever port and order they came in
@@ -1970,6 +1978,253 @@ module stlb_tb;
     end while (vpn[0] != 1'(bank));
     return vpn;
   endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // age matrix of the parked-load buffer
+  //
+  // Each group below parks on its walk while the walk is held at its final PTE, so the model can
+  // also order the replays of walks that end together.
+  int age_group = 100;
+
+  task automatic wait_ids_answered(bit [7:0] ids[$], string what);
+    int waited;
+    bit pending;
+    waited = 0;
+    forever begin
+      pending = 1'b0;
+      foreach (ids[i]) begin
+        pending |= model.live.exists(int'(ids[i]));
+      end
+      if (!pending) begin
+        break;
+      end
+      @(cycle_done);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: loads still unanswered after %0d cycles", what, waited));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Two walks per lane, and a load of each lane enters in every cycle, the older one alternating
+  // between the lanes. The first walk of each lane then replays, and late loads of the second
+  // walks take its entries, below occupied ones in lane 0 and above them in lane 1.
+  // IDs cross from 0x7F to 0x80.
+  task automatic age_replay_holes();
+    bit [35:0] pages[$];
+    int groups[4];
+    int order[$];
+    int rank[2];
+    int kept0[$];
+    int kept1[$];
+    int swap;
+    int late;
+    bit [7:0] base;
+    bit [7:0] first_ids[$];
+    wait_cycles(20);
+    next_lqid = 8'h70;
+    base = reserve_ids(32);
+    for (int w = 0; w < 4; w++) begin
+      pages.push_back(page_in_bank(w / 2));
+      l2_hold_next[leaf_of(pages[w])] = 1'b1;
+      groups[w] = age_group++;
+    end
+
+    // pairs in step, lane 0 older in even pairs
+    shuffled(16, order);
+    for (int i = 0; i < 8; i++) begin
+      rank[0] = order[2 * i];
+      rank[1] = order[2 * i + 1];
+      if ((rank[0] < rank[1]) != (i % 2 == 0)) begin
+        swap = rank[0];
+        rank[0] = rank[1];
+        rank[1] = swap;
+      end
+      for (int b = 0; b < 2; b++) begin
+        send_id(b, pages[2 * b + i % 2], base + 8'(2 * rank[b]), groups[2 * b + i % 2]);
+        if (i % 2 == 0) begin
+          first_ids.push_back(base + 8'(2 * rank[b]));
+        end else if (b == 0) begin
+          kept0.push_back(rank[b]);
+        end else begin
+          kept1.push_back(rank[b]);
+        end
+      end
+    end
+    wait_accepted();
+    wait_held_pages(pages, "age matrix, replay holes");
+
+    // the first walks leave holes in every other entry
+    l2_release(leaf_of(pages[0]));
+    l2_release(leaf_of(pages[2]));
+    wait_ids_answered(first_ids, "age matrix, first walks");
+
+    // The first late load of a lane lies between the two oldest loads of its walk, so its write
+    // takes both values.
+    kept0.sort();
+    kept1.sort();
+    for (int k = 0; k < 3; k++) begin
+      late = (k == 0) ? 0 : (k == 1) ? 3 : 1;
+      send_id(0, pages[1], base + 8'(2 * kept0[late] + 1), groups[1]);
+      send_id(1, pages[3], base + 8'(2 * kept1[late] + 1), groups[3]);
+    end
+    wait_accepted();
+    wait_cycles(20);
+    l2_release(leaf_of(pages[1]));
+    l2_release(leaf_of(pages[3]));
+    wait_quiet();
+  endtask
+
+  // The loads with the youngest IDs sit inside each lane and are flushed, and late loads take
+  // their entries, below and above occupied ones. IDs cross from 0xFF to 0x00.
+  task automatic age_flush_holes();
+    bit [35:0] pages[$];
+    int groups[2];
+    int order[$];
+    int kept0[$];
+    int kept1[$];
+    int next_rank;
+    int young;
+    bit [7:0] base;
+    wait_cycles(20);
+    next_lqid = 8'hF0;
+    base = reserve_ids(40);
+    for (int b = 0; b < 2; b++) begin
+      pages.push_back(page_in_bank(b));
+      l2_hold_next[leaf_of(pages[b])] = 1'b1;
+      groups[b] = age_group++;
+    end
+
+    // loads 2 and 5 of each lane take offsets 30 to 33, the rest even offsets below 24
+    shuffled(12, order);
+    next_rank = 0;
+    young = 30;
+    for (int i = 0; i < 8; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (i == 2 || i == 5) begin
+          send_id(b, pages[b], base + 8'(young), groups[b]);
+          young++;
+        end else begin
+          send_id(b, pages[b], base + 8'(2 * order[next_rank]), groups[b]);
+          if (b == 0) begin
+            kept0.push_back(2 * order[next_rank]);
+          end else begin
+            kept1.push_back(2 * order[next_rank]);
+          end
+          next_rank++;
+        end
+      end
+    end
+    wait_accepted();
+    wait_held_pages(pages, "age matrix, flush holes");
+    flush(base + 8'd30);
+    wait_cycles(4);
+
+    // late loads: between the two oldest of the lane, then younger than every live one
+    kept0.sort();
+    kept1.sort();
+    send_id(0, pages[0], base + 8'(kept0[0] + 1), groups[0]);
+    send_id(1, pages[1], base + 8'(kept1[0] + 1), groups[1]);
+    for (int b = 0; b < 2; b++) begin
+      send_id(b, pages[b], base + 8'(34 + b), groups[b]);
+    end
+    wait_accepted();
+    wait_cycles(20);
+    l2_release(leaf_of(pages[0]));
+    l2_release(leaf_of(pages[1]));
+    wait_quiet();
+  endtask
+
+  // Twelve walks of one load each take every MSHR, and loads of two more pages park unassigned in
+  // both lanes. The twelve walks end, the unassigned loads take MSHRs as they free, and their
+  // walks end together once every one of them has joined.
+  task automatic age_unassigned();
+    bit [35:0] held[$];
+    bit [35:0] waiting[$];
+    int held_groups[MSHRS];
+    int waiting_groups[2];
+    int order[$];
+    bit [7:0] base;
+    wait_cycles(20);
+    base = reserve_ids(24);
+    shuffled(18, order);
+    for (int i = 0; i < MSHRS; i++) begin
+      held.push_back(page_in_bank(i % 2));
+      l2_hold_next[leaf_of(held[i])] = 1'b1;
+      held_groups[i] = age_group++;
+      send_id(i % 2, held[i], base + 8'(order[i]), held_groups[i]);
+    end
+    wait_accepted();
+    wait_held_pages(held, "age matrix, every MSHR busy");
+
+    for (int b = 0; b < 2; b++) begin
+      waiting.push_back(page_in_bank(b));
+      l2_hold_next[leaf_of(waiting[b])] = 1'b1;
+      waiting_groups[b] = age_group++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        send_id(b, waiting[b], base + 8'(order[MSHRS + 2 * k + b]), waiting_groups[b]);
+      end
+    end
+    wait_accepted();
+    wait_cycles(20);
+    if (model.live.size() != MSHRS + 6) begin
+      fail($sformatf("age matrix: %0d loads live with every MSHR busy, expected %0d", model.live.size(), MSHRS + 6));
+    end
+    foreach (held[i]) begin
+      l2_release(leaf_of(held[i]));
+    end
+
+    // The two walks may share an AXI ID, and then only the first reaches its held PTE. The second
+    // page takes an MSHR a few fills after the first, well inside the 60 steady cycles.
+    wait_held_pages(waiting, "age matrix, unassigned walks");
+    l2_release(leaf_of(waiting[0]));
+    l2_release(leaf_of(waiting[1]));
+    wait_quiet();
+  endtask
+
+  // Twenty-eight loads of bank 0 fill entries 0 to 27 in order, close to the admission limit.
+  // Entries 11 and 27 hold loads of adjacent age, so the age bit of that pair alone decides which
+  // of the two replays first. With two walks, the pair belongs to different walks and only the
+  // order across walks shows it.
+  task automatic age_entries_11_27(bit across, bit entry_27_older);
+    bit [35:0] pages[$];
+    int groups[2];
+    int order[$];
+    int rank;
+    int walk;
+    bit [7:0] base;
+    wait_cycles(20);
+    base = reserve_ids(28);
+    pages.push_back(page_in_bank(0));
+    pages.push_back(across ? page_in_bank(0) : pages[0]);
+    groups[0] = age_group;
+    groups[1] = age_group + int'(across);
+    age_group += 2;
+    foreach (pages[w]) begin
+      l2_hold_next[leaf_of(pages[w])] = 1'b1;
+    end
+
+    // entries 11 and 27 take ranks 20 and 21, the others the rest in any order
+    shuffled(26, order);
+    for (int entry = 0; entry < 28; entry++) begin
+      if (entry == 11 || entry == 27) begin
+        rank = ((entry == 27) == entry_27_older) ? 20 : 21;
+      end else begin
+        rank = order.pop_front();
+        rank += (rank < 20) ? 0 : 2;
+      end
+      walk = (entry == 27) ? 0 : entry % 2;
+      send_id(0, pages[walk], base + 8'(rank), groups[walk]);
+    end
+    wait_accepted();
+    wait_held_pages(pages, "age matrix, entries 11 and 27");
+    l2_release(leaf_of(pages[0]));
+    l2_release(leaf_of(pages[1]));
+    wait_quiet();
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   task automatic test_flush();
@@ -4008,6 +4263,7 @@ module stlb_tb;
   // ---------------------------------------------------------------------------------------------
   function automatic void finish_run();
     model.check_groups(cycle);
+    model.check_across(cycle);
     bench_errors += model.errors;
     foreach (repeats[key]) begin
       if (repeats[key] > 3) begin
