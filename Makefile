@@ -14,6 +14,7 @@ include $(wildcard tools/*.mk)
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
+include formal/formal.mk
 
 PLATFORM := build/platform
 FLOW_COMMON := flow/settings.tcl flow/rc.tcl $(wildcard constraints/*) $(PLATFORM)/asap7_tech_m7.lef

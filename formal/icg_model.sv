@@ -1,0 +1,20 @@
+// Behavioural model of the kit's clock gate ICGx1_ASAP7_75t_R, written from its documented function
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
