@@ -254,7 +254,7 @@ hold-buffers: $(HOLD_NEEDS)
 	@cat $(REPORTS)/hold_buffers_final.txt
 
 checks: check-layers clock-report clock-path utilization check-floorplan check-scan vt-share scan-enable scan-sim \
-	xcheck hold-buffers
+	xcheck hold-buffers wrap-bench proofs
 
 # CI: through global placement, with the floorplan check, equivalence and the early sign-off
 ci-flow: place-global check-floorplan
