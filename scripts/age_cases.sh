@@ -41,7 +41,7 @@ EOF
 rtl_files=$(jq -r '.files[]' design.json)
 bench_files=$(jq -r '.bench.files[]' design.json | sed "s|^tb/|$tb_dir/|")
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -j 4 --Mdir "$out/obj" --top-module stlb_tb -o bench \
+  -j 4 --Mdir "$out/obj" --top-module stlb_tb -o bench -I"$tb_dir" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "$out/cells.sv" tb/models/*.sv $rtl_files $bench_files tb/stlb_age_cases.sv \
   > "$out/build.log" 2>&1 || { echo "age cases: build failed, see $out/build.log"; exit 1; }

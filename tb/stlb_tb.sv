@@ -1589,6 +1589,8 @@ module stlb_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  `include "stlb_tb_lookup_cases.svh"
+
   task automatic test_workload();
     int start;
     int pages[$];
@@ -1865,6 +1867,7 @@ module stlb_tb;
     gen_mode = GEN_OFF;
     gen_cold_pct = 0;
     slot_admission();
+    lookup_cases_miss_merge();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1968,6 +1971,7 @@ module stlb_tb;
       end
     end
     slot_replays();
+    lookup_cases_replay();
   endtask
 
   // a fresh 4 KB page in the given bank
@@ -2569,6 +2573,7 @@ module stlb_tb;
     gen_mode = GEN_OFF;
     gen_cold_pct = 0;
     slot_holds();
+    lookup_cases_invalidate();
   endtask
 
   function automatic bit set_in_use(bit [8:0] low);
@@ -2752,6 +2757,7 @@ module stlb_tb;
     gen_cold_pct = 0;
     wait_quiet();
     apb_expect(REG_PERR_LOG, 32'h8000_0000, 32'h8000_0000, "parity log after traffic");
+    lookup_cases_walk_cache();
   endtask
 
   // ---------------------------------------------------------------------------------------------
