@@ -465,6 +465,8 @@ registers as they stood before that cycle.
      - Access-phase cycles, ``pready`` high in the last
    * - normal
      - 5
+   * - setup phase in the ``pclk`` cycle after the previous ``pready``
+     - 6
    * - first access after ``presetn``
      - 6
    * - refused because the core side is in reset

@@ -1886,10 +1886,10 @@ one walk replay oldest first, and that no old translation is seen in the cycle o
 later. Responses before that cycle may be old or new. The testbench changes a page table
 entry only together with an invalidation, or for pages not yet looked up, as the core would.
 
-Order across walks and counter wrap
------------------------------------
+Order across walks, counter wrap and back-to-back accesses
+----------------------------------------------------------
 
-Two rules that follow from the sections above are checked at the ports in their own form.
+Three rules that follow from the design above are checked at the ports in their own form.
 
 Loads replay one per cycle, oldest first among all loads whose walk is done (see `Result,
 replay and free`_). A walk is done before its first replay is picked, and replays keep their order
@@ -1907,6 +1907,11 @@ cycle in the step register and one in the counter. At three lookups a cycle, the
 needs 1.4 s to wrap, far beyond any run of the block's testbench. A unit testbench of the event
 logic therefore presets each counter just below 2^32, and below bits 8, 16 and 24, and counts
 across with increments of every size the counter can take.
+
+An APB access whose setup phase comes in the ``pclk`` cycle right after the previous ``pready``
+takes 6 access-phase cycles at the 10 ns ``pclk``, one more than a normal access, because the
+slave starts nothing until it has seen the previous acknowledge fall. The access table of
+*Seaside-STLB ports and registers* gives it, and ``+test=apb`` checks it on five reads in a row.
 
 Runs
 ----

@@ -1591,6 +1591,8 @@ module stlb_tb;
   // ---------------------------------------------------------------------------------------------
   `include "stlb_tb_lookup_cases.svh"
 
+  `include "stlb_tb_control_cases.svh"
+
   task automatic test_workload();
     int start;
     int pages[$];
@@ -2574,6 +2576,7 @@ module stlb_tb;
     gen_cold_pct = 0;
     slot_holds();
     lookup_cases_invalidate();
+    control_invalidation_times();
   endtask
 
   function automatic bit set_in_use(bit [8:0] low);
@@ -3515,6 +3518,7 @@ module stlb_tb;
     end
     gen_mode = GEN_OFF;
     slot_settings();
+    control_apb_back_to_back();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3619,6 +3623,7 @@ module stlb_tb;
       wait_quiet();
     end
     slot_core_reset();
+    control_registers_after_reset();
   endtask
 
   task automatic test_reset_apb();
