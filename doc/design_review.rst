@@ -17,7 +17,8 @@ to R35 are the findings of the same kind of review of the release 1.5 clock stru
 1.5 clock structure* of the plan review). Rows R36 to R40 are the findings of the same kind of
 review of the release 1.6 functional ECO (*Release 1.6 functional ECO* of the plan review). Rows
 R41 to R45 are the findings of the same kind of reading of the release 1.7 respin (*Release 1.7
-respin* of the plan review). Each fix is part of
+respin* of the plan review), and rows R46 to R49 of the reading of the release 1.7.1 testbench
+plan (*Release 1.7.1 testbench* of the plan review). Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -502,6 +503,47 @@ model properties by name.
        7.02 mV on VDD at that leaf and 4.72 mV on VSS, above 1.6's 5.64 and 4.62 mV, so the
        chip's share falls from 2.19% to 2.00% of the 3% budget, stated in the integration notes
        (*Release 1.7 sign-off*). Open.
+   * - R46
+     - The fill gate on the inverted clock, the request synchronizer's first stage reset to 0 and a
+       lost reset of the lost-slot register cannot change a port within the reset and clock rules,
+       and the bench already resets the core in each cycle of an APB transfer, so more reset tests
+       would pass with them on. The equivalence checker's clocks are bare ticks.
+     - high
+     - Each is proved at the ports under the rules (clock ratio, free pclk phase, each reset at
+       least its minimum, alone and together) by a miter of its smallest unit in an open model
+       checker, after the equivalence checker was tried and its answer logged.
+     - ``make proofs``: three unbounded k-induction proofs, the synchronizer at both grades;
+       ``make proofs-bad``: each fails on a broken rule (a 20-cycle core reset, a one-cycle reset,
+       fill fields that change at the falling edge); the equivalence checker answered not
+       equivalent for the synchronizer and inconclusive for the other two (*Release 1.7.1 mutant
+       analysis*).
+   * - R47
+     - A test on one walk writes every live age bit in one way only, so a fault in the write for
+       a new entry below an occupied one, or for two parks in one cycle, changes no replay. The
+       survivor outlived the existing replay-order case.
+     - high
+     - The test is stated by write cases: both lanes, new entries below and above occupied ones in
+       holes left by a flush and by replays, two parks in one cycle in both ID orders, unassigned
+       parks with every MSHR busy, IDs across the wrap bit, and the model checks order across
+       walks.
+     - ``+test=replay_order`` (``age_replay_holes``, ``age_flush_holes``, ``age_unassigned``,
+       ``age_entries_11_27``); ``make age-cases`` counts every reachable write case with both
+       values; the survivor fails the run (*Release 1.7.1 mutant analysis*).
+   * - R48
+     - With the bench out of the lock, a deleted check or a widened wait would still pass the
+       bench, and the mutant bar.
+     - medium
+     - The record lists every changed or removed line of the 1.7 bench, and every mutant that the
+       1.7 bench catches is caught again, mutant by mutant, before the bench is locked again.
+     - Diff of ``tb/`` against 67a2139 and the mutant table of *Release 1.7.1 sign-off* against
+       that of *Release 1.7 sign-off* (*Release 1.7.1 mutant analysis*).
+   * - R49
+     - A counter-wrap test outside ``tb/`` and CI would protect nothing, and a later rewrite of the
+       32-bit carry chain that saturates or stops the counter would pass.
+     - medium
+     - A unit bench of the event logic under ``tb/`` runs under make and in CI, and is seen to fail
+       on saturating and stopping counters.
+     - ``make wrap-bench`` and ``make wrap-bench-variants`` in CI (210 mismatches on each bad copy).
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

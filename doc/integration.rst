@@ -8,8 +8,10 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.7 is a respin of release 1.6 in the same slot with the same abstract and register map,
-and what it changes for the chip is in `Release 1.7`_ below. Release 1.6 is the block of release
+Release 1.7.1 is release 1.7 signed off again with a stronger testbench, and it changes no view
+that the chip takes (`Release 1.7.1`_ below). Release 1.7 is a respin of release 1.6 in the same
+slot with the same abstract and register map, and what it changes for the chip is in `Release
+1.7`_ below. Release 1.6 is the block of release
 1.5 with one more event counter, built as an ECO on the 1.5 layout in the same slot with the same
 abstract, and what it changes for the chip and for software is in `Release 1.6`_ below. Release 1.5 is the block of release 1.4 with a new clock tree and scan
 order, in the same slot with the same abstract, and what it changes for the chip is in `Release
@@ -465,6 +467,21 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.7.1
+=============
+
+Release 1.7.1 changes the testbench, the proofs and the documents, and nothing that the chip
+takes. The RTL, constraints and flow are those of 1.7, and a clean rebuild of the release gives the
+1.7 final database byte for byte (*Release 1.7.1 rebuild* in the runs). The netlist, DEF, SPEF,
+abstract LEF, the four Liberty models and the four hand-off SDCs written from it are byte-identical
+to those of 1.7, and the GDS differs only in the date of its header. Every figure of `Release
+1.7`_ below holds.
+
+One line of *Seaside-STLB ports and registers* is new: an APB access whose setup phase comes in
+the ``pclk`` cycle right after the previous ``pready`` takes 6 access-phase cycles, one more than a
+normal access. The 1.7 RTL already behaves so, and only the table was silent on it. An APB
+master that issues accesses back to back sees the extra cycle.
 
 Release 1.7
 ===========

@@ -2383,3 +2383,21 @@ cells that the estimates of the earlier stages added and the routed layout no lo
 block keeps fewer hold cells than 1.6 (1,024 against 1,301). The SRAM tap trunk stands 40 um from
 the root. Each change was judged at the tree stage before routing (*Release 1.7 tree-stage
 trials*), and the release was signed off whole (*Release 1.7 sign-off*).
+
+Release 1.7.1
+-------------
+
+Release 1.7.1 changes no function, port, cycle or layout of release 1.7. It strengthens the
+testbench where the 1.7 bench left mutants alive or gaps open (*Release 1.7.1 mutant analysis*).
+
+* The replay-order run writes every reachable case of the parked-load buffer's age matrix, and
+  the reference model checks replay order across walks as well as within one
+  (`Order across walks, counter wrap and back-to-back accesses`_).
+* Tests answer every survivor of three more draws of the mutant check that can change a port.
+* A unit testbench of the event logic shows every counter wrapping at 2^32.
+* Three changes that no test within the rules can reach, the fill gate on the inverted clock, the
+  request synchronizer's first stage reset to 0 and a lost reset of the lost-slot register, are
+  proved unable to change a port under the clock and reset rules of `Reset`_ (``make proofs``).
+
+The access time of back-to-back APB accesses, which the 1.7 RTL already had, is now given in
+*Seaside-STLB ports and registers*.

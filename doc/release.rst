@@ -2,7 +2,9 @@
 Seaside-STLB releases
 =====================
 
-Release 1.7 (commit 6978a94) is the current release: a respin of release 1.6 on the 1.5 outline
+Release 1.7.1 is the current release: the layout of release 1.7 signed off with a stronger
+testbench (*Release 1.7.1 sign-off* in the runs). Release 1.7 (commit 6978a94) is a respin of
+release 1.6 on the 1.5 outline
 and abstract, with ``EVENT 12`` rolled into the RTL and the testbench and the setup margin given
 back, signed off at 1.0 GHz (*Release 1.7 sign-off* in the runs). ``make signoff`` at that commit
 rebuilds and signs it off. Release 1.6 (commit d8472a7) is release 1.5 with one more event counter,
@@ -23,6 +25,72 @@ that gates each SRAM's clock and builds the clock tree again, with the function 
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.7.1
+=============
+
+Release 1.7.1 is release 1.7 signed off again with a stronger testbench. The RTL, flow,
+constraints and layout are those of 1.7, and the final database is rebuilt byte for byte, so the
+chip takes nothing new (*Release 1.7.1* of the integration notes). The bench's pending list is
+empty, and the new bench is locked again for later work on speed, power or area.
+
+What the bench gained (*Release 1.7.1 mutant analysis*):
+
+* Age-order cases in ``+test=replay_order`` that write every reachable case of the parked-load
+  buffer's age matrix with both values, and a check of replay order across walks. They catch the
+  survivor of sign-off's draw in the age matrix.
+* Cases for the 17 survivors of three other draws that can change a port: the ``inv_done`` times
+  of one-set, full and splinter scans, an ASID tag clash, a hit beside a faulted MSHR, merge
+  events, walk-cache replacement, the head bypass, the fill's MSHR number, ``ctx_idle`` after a
+  fill, the CSR after a core reset and back-to-back APB accesses.
+* A unit bench of the event logic that shows every counter wrapping at 2^32, in CI, and fails on
+  saturating and stopping counters.
+* Proofs at the ports, under the clock and reset rules, that the fill gate's inverted clock, the
+  request synchronizer's first-stage reset and a lost reset of the lost-slot register cannot
+  change a port (``make proofs``).
+
+The specification gained one section, *Order across walks, counter wrap and back-to-back
+accesses*, and *Seaside-STLB ports and registers* gives the access time of an APB access that
+follows the previous one at once (6 ``pclk`` cycles), which the 1.7 RTL already had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.7.1
+     - Release 1.7
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed (*Release 1.7.1 sign-off*, record written)
+     - SIGNOFF PASS, 28 checks passed
+   * - bench runs, gate-level runs
+     - 12 of 12, 24 of 24
+     - 12 of 12, 24 of 24
+   * - coverage, lines and branches
+     - 99.65%, 99.50%
+     - 99.65%, 99.50%
+   * - mutants of sign-off's draw, all and control
+     - 28 of 30 (1 equivalent, 1 set aside), 20 of 20
+     - 27 of 30 (1 equivalent, 1 set aside), 20 of 20
+   * - other draws (seeds 1001, 1002, 1003), all
+     - 26, 29 and 29 of 30 (19, 18 and 18 of 20 in control logic)
+     - 18, 29 and 24 of 30 (18, 17 and 16 of 20)
+   * - setup at SS, hold at FF, power
+     - +45.3 ps, +9.6 ps, 90.7 mW (the 1.7 layout)
+     - the same
+
+Open in release 1.7.1:
+
+* Eight survivors of the other draws are argued and not proved unable to change a port (the walk
+  cache's level 2 read during fill checks and its macro clock gate's test enable, the pointer and
+  tag parity pair, the bank read-stage gate, ``walker_idle`` twice, a lost reset of
+  ``fill_read_q``), and two counter clock-gate enables rest on a case analysis.
+* Two new tests catch their mutants in a narrow window of offsets (the head bypass and the fill's
+  MSHR number).
+* The proofs leave out the slow clock drift at 1,111 ps, a first stage that stays metastable into
+  the next edge, gate delays and shift mode. Two of them start both copies from one shared
+  power-up state.
+* The open items of 1.7 stand but the bench gaps, which 1.7.1 closed.
 
 Release 1.7
 ===========
@@ -81,8 +149,9 @@ Open in release 1.7:
   registers, more than the first margin run showed, so the 32 ps margin does not by itself hold
   +27.6 ps on every endpoint; sign-off's worst is +45.3 ps.
 * The SRAM offsets at TT and FF are 25.8 and 34.6 ps (held at SS only), above 1.6's 18.5 and 28.0.
-* The 1.6 testbench's listed gaps stand: the lost-slot register's reset, the counter's wrap and the
-  three surviving mutants. The bench is locked with a pending row for every test.
+* The 1.6 testbench's listed gaps stood: the lost-slot register's reset, the counter's wrap and the
+  three surviving mutants. The bench was locked with a pending row for every test. Release 1.7.1
+  closed them.
 * The items of 1.5 and 1.6 below stand, except those that 1.7 closed: the setup margin and the path
   classes of 1.6, and the spread of the 1.6 flops over chain 2.
 

@@ -158,3 +158,36 @@ Release 1.7 added these.
      - the 1.4 layout with the sign-off folder of 1.6
      - ``unmatched 74``, ``endpoint_compare: FAIL, 74 of 20454 sign-off endpoints unmatched``,
        exit 2
+
+Release 1.7.1 added these (*Release 1.7.1 mutant analysis*). Each bad input is kept as a make
+target or a mutant of sign-off's draw, so the failure can be repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - counter wrap bench (``make wrap-bench``)
+     - copies of the event logic whose counters saturate or stop below 2^32 (``make
+       wrap-bench-variants``, which passes only if both fail)
+     - ``WRAP FAIL`` with 210 mismatches on each, for example ``counter 0 reads ffffffff,
+       expected 00000000``
+   * - replay order across walks (the reference model's ``check_across``)
+     - sign-off's mutant 24, the age bit of parked entries 11 and 27 inverted
+     - ``groups 125 and 124: ID 7c (answered 1399, its walk from 1378) is older than ID 7d
+       (answered 1398)``, ``BENCH FAIL`` in ``+test=replay_order``
+   * - age-matrix write cases (``make age-cases``)
+     - the 1.7 bench, which writes the bit of entries 11 and 27 once, with one value, in a run
+       that checks no order
+     - a zero count for lane 0 at entry 27 above entry 11 with the new entry older, exit 1
+   * - proofs at the ports (``make proofs``)
+     - a 20-cycle core reset for the request synchronizer, a one-cycle reset for the lost-slot
+       register, fill fields that change at the falling edge for the fill gate (``make
+       proofs-bad``, which passes only if all three fail)
+     - a counterexample for each: ``wc_enable`` and ``count_enable`` differ at step 294, ``EVENT 12``
+       reads 1 against 0 at step 7, the chip enables differ at step 4
+   * - the new bench cases of the other draws
+     - each answered mutant of seeds 1001, 1002 and 1003 on a bench built from that draw
+     - ``BENCH FAIL`` in the run that holds its case, for each of the 17

@@ -609,6 +609,26 @@ that sign-off judges.
      - 0 (sampled windows)
      - 8,160 (sign-off)
      - `Release 1.7 rebuild <46_release_1_7_rebuild.rst>`_
+   * - release 1.7.1 mutant analysis: sign-off's draw, three other draws, proofs, wrap bench
+     - 71950f9
+     - function checks, proofs and mutant draws only, on the 1.7 RTL
+     - (1.7 layout)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.7.1 mutant analysis <47_release_1_7_1_mutants.rst>`_
+   * - release 1.7.1 sign-off on the 1.7 layout, ``--record``
+     - ed0d8b5
+     - own checks, views, whole sign-off, SIGNOFF PASS, 28 passed, 46.9 min
+     - +45.3 (sign-off)
+     - 0
+     - +9.6
+     - 0
+     - 0 (sampled windows)
+     - 8,160 (sign-off)
+     - `Release 1.7.1 sign-off <48_release_1_7_1_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
