@@ -90,6 +90,9 @@ Open in release 1.7.1:
 * The proofs leave out the slow clock drift at 1,111 ps, a first stage that stays metastable into
   the next edge, gate delays and shift mode. Two of them start both copies from one shared
   power-up state.
+* CI takes 25.3 minutes, over its 20-minute target. The bench's initial block compiles into one
+  C++ function with every task inlined, 241,479 lines against 200,748 in 1.7, and its build takes
+  1,218 s of the run.
 * The open items of 1.7 stand but the bench gaps, which 1.7.1 closed.
 
 Release 1.7
