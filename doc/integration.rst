@@ -473,7 +473,7 @@ Release 1.7.1
 
 Release 1.7.1 changes the testbench, the proofs and the documents, and nothing that the chip
 takes. The RTL, constraints and flow are those of 1.7, and a clean rebuild of the release gives the
-1.7 final database byte for byte (*Release 1.7.1 rebuild* in the runs). The netlist, DEF, SPEF,
+1.7 final database byte for byte (*Release 1.7.1 rebuild and CI* in the runs). The netlist, DEF, SPEF,
 abstract LEF, the four Liberty models and the four hand-off SDCs written from it are byte-identical
 to those of 1.7, and the GDS differs only in the date of its header. Every figure of `Release
 1.7`_ below holds.

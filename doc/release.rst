@@ -2,8 +2,9 @@
 Seaside-STLB releases
 =====================
 
-Release 1.7.1 is the current release: the layout of release 1.7 signed off with a stronger
-testbench (*Release 1.7.1 sign-off* in the runs). Release 1.7 (commit 6978a94) is a respin of
+Release 1.7.1 (commit 3a0a34e) is the current release: the layout of release 1.7 signed off with
+a stronger testbench (*Release 1.7.1 sign-off* in the runs). ``make signoff`` at that commit
+rebuilds the 1.7 final database byte for byte and signs it off (*Release 1.7.1 rebuild and CI*). Release 1.7 (commit 6978a94) is a respin of
 release 1.6 on the 1.5 outline
 and abstract, with ``EVENT 12`` rolled into the RTL and the testbench and the setup margin given
 back, signed off at 1.0 GHz (*Release 1.7 sign-off* in the runs). ``make signoff`` at that commit
@@ -78,6 +79,9 @@ follows the previous one at once (6 ``pclk`` cycles), which the 1.7 RTL already 
    * - setup at SS, hold at FF, power
      - +45.3 ps, +9.6 ps, 90.7 mW (the 1.7 layout)
      - the same
+
+Rebuilt in a fresh clone of 3a0a34e: SIGNOFF PASS in 48.2 minutes, the final database, netlist,
+DEF and views byte-identical to 1.7's, the GDS but for its dates (*Release 1.7.1 rebuild and CI*).
 
 Open in release 1.7.1:
 

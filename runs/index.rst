@@ -629,6 +629,16 @@ that sign-off judges.
      - 0 (sampled windows)
      - 8,160 (sign-off)
      - `Release 1.7.1 sign-off <48_release_1_7_1_signoff.rst>`_
+   * - release 1.7.1 rebuild: ``make signoff`` in a fresh clone of the release commit; CI
+     - 3a0a34e; CI at ed0d8b5
+     - GDS, own checks, views, whole sign-off, SIGNOFF PASS, record 19 of 19, 48.2 min; CI 25.3 min
+     - +45.3 (sign-off)
+     - 0
+     - +9.6
+     - 0
+     - 0 (sampled windows)
+     - 8,160 (sign-off)
+     - `Release 1.7.1 rebuild and CI <49_release_1_7_1_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
