@@ -187,6 +187,7 @@ module stlb
 
   // select stage
   logic                              replay_valid;
+  logic                              replay_held;
   logic [1:0]                        replay_port;
   logic [LQID_W-1:0]                 replay_lqid;
   logic [PPN_W-1:0]                  replay_ppn;
@@ -361,6 +362,7 @@ module stlb
     .result_attr   (rs_result_attr),
     .result_fault  (rs_result_fault),
     .replay_valid  (replay_valid),
+    .replay_held   (replay_held),
     .replay_port   (replay_port),
     .replay_lqid   (replay_lqid),
     .replay_ppn    (replay_ppn),
@@ -434,6 +436,7 @@ module stlb
     .rs_result_attr    (rs_result_attr),
     .rs_result_fault   (rs_result_fault),
     .replay_valid      (replay_valid),
+    .replay_held       (replay_held),
     .replay_port       (replay_port),
     .replay_lqid       (replay_lqid),
     .replay_ppn        (replay_ppn),

@@ -32,6 +32,7 @@ module stlb_mshr_file
 
   // replay
   output logic                                 replay_valid,
+  output logic                                 replay_held,
   output logic [1:0]                           replay_port,
   output logic [LQID_W-1:0]                    replay_lqid,
   output logic [PPN_W-1:0]                     replay_ppn,
@@ -387,7 +388,9 @@ module stlb_mshr_file
     replay_behind_mshr_q <= replay_mshr_q;
   end
 
+  // replay_held is the register's valid before the flush compare, for the count of dropped loads.
   assign replay_valid = replay_valid_q && !(flush_valid && lqid_flushed(replay_lqid, flush_lqid));
+  assign replay_held = replay_valid_q;
 
   // An MSHR stays busy until its last replay has left the read stage. Freed
   // earlier, an invalidation waiting for it could end before that replay

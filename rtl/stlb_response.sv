@@ -31,6 +31,7 @@ module stlb_response
 
   // replay at the select stage
   input  logic                                replay_valid,
+  input  logic                                replay_held,
   input  logic [1:0]                          replay_port,
   input  logic [LQID_W-1:0]                   replay_lqid,
   input  logic [PPN_W-1:0]                    replay_ppn,
@@ -112,7 +113,7 @@ module stlb_response
 
   assign lane_valid = lane_resolve_valid_q & ~lane_resolve_flushed;
   assign lane_busy = lane_read_valid_q | lane_resolve_valid_q;
-  assign flush_drops = 2'(replay_valid & replay_flushed)
+  assign flush_drops = 2'(replay_held & replay_flushed)
                      + 2'(lane_read_valid_q & lane_read_flushed)
                      + 2'(lane_resolve_valid_q & lane_resolve_flushed);
 

@@ -298,6 +298,14 @@ module stlb_tb;
   int flushes = 0;
   longint last_flush_cycle = -10;
 
+  // A flush timed from the R beat of one PTE read: a test arms it, and fl_valid rises the given
+  // number of cycles after the cycle in which that beat is taken (0: with the beat).
+  bit beat_flush_armed = 1'b0;
+  bit [51:0] beat_flush_address;
+  int beat_flush_offset;
+  bit [7:0] beat_flush_id;
+  longint beat_flush_beat = -1;
+
   // invalidation driver
   typedef struct packed {
     bit by_asid;
@@ -711,6 +719,9 @@ module stlb_tb;
       l2_queue[l2_beat_id].pop();
       l2_outstanding--;
       l2_beat_valid = 1'b0;
+      if (beat_flush_armed && beat_flush_beat < 0 && l2_beat.address == beat_flush_address) begin
+        beat_flush_beat = cycle;
+      end
       kind = tables.classify(l2_beat.address, l2_beat.data, l2_beat.response);
       slot_beat(l2_beat.address, kind);
       if (kind != 0) begin
@@ -895,6 +906,11 @@ module stlb_tb;
   // A flush also withdraws, from the next cycle, every request of a dropped ID still waiting at a port.
   function automatic void flush_step();
     int distance;
+    if (beat_flush_armed && beat_flush_beat >= 0 && cycle == beat_flush_beat + beat_flush_offset) begin
+      flush_id = beat_flush_id;
+      flush_pending = 1'b1;
+      beat_flush_armed = 1'b0;
+    end
     if (!flush_pending || !judge_core) begin
       fl_valid = 1'b0;
       fl_lqid = 8'($urandom());
@@ -1592,6 +1608,8 @@ module stlb_tb;
   `include "stlb_tb_lookup_cases.svh"
 
   `include "stlb_tb_control_cases.svh"
+
+  `include "stlb_tb_flush_cases.svh"
 
   task automatic test_workload();
     int start;
@@ -2318,6 +2336,9 @@ module stlb_tb;
     end
     gen_mode = GEN_OFF;
     gen_cold_pct = 0;
+
+    // EVENT 11 for a flush in each cycle from the leaf R beat to the response
+    flush_count_case();
   endtask
 
   // ---------------------------------------------------------------------------------------------
