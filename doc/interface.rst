@@ -419,7 +419,10 @@ walk has answered all its parked loads, and never before the cycle below.
    * - by VA, splinter flag clear, an entry cleared
      - 10
    * - by VA with the splinter flag set, or by ASID
-     - 264, plus one for every set in which an entry is cleared (at most 520)
+     - 264 when nothing is cleared. Otherwise 4 cycles after the last set read or 3 after the
+       last write, whichever is later. Sets are read one a cycle from cycle 5, and a set with an
+       entry to clear is written two cycles after its read, in place of that cycle's read (at
+       most 519).
 
 The invalidation holds both banks from cycle 1 until its last STLB write, so lookups wait in their
 queues and ``lkN_req_ready`` can fall during a scan. A walk busy at the transfer completes and
@@ -467,10 +470,14 @@ registers as they stood before that cycle.
      - 5
    * - setup phase in the ``pclk`` cycle after the previous ``pready``
      - 6
-   * - first access after ``presetn``
+   * - first access after ``presetn``, setup phase sampled at edge R (see `Resets at the
+       ports`_)
+     - 7
+   * - first access after ``presetn``, setup phase sampled at edge R + 1
      - 6
    * - refused because the core side is in reset
-     - 2
+     - 2; first access after ``presetn``: 4 with the setup phase sampled at edge R, 3 at edge
+       R + 1
 
 An access ends with ``pslverr`` = 1, read data 0 and no effect when its address is not in the map
 or when ``paddr[1:0]`` is not 0. A write to a read-only register (PERR_LOG, STATUS, EVENT k)
@@ -700,11 +707,11 @@ acts may be lost.
    * - 2
      - misses at the resolve stage, including those that take a held walk result
    * - 3
-     - merges into a busy MSHR, and misses that take a held walk result
+     - misses at the resolve stage that merge into a busy MSHR or take a held walk result
    * - 4
      - walks started
    * - 5
-     - walk-cache hits
+     - walks that start below the root on a walk-cache hit, one per walk
    * - 6
      - walk faults
    * - 7
@@ -716,8 +723,9 @@ acts may be lost.
    * - 10
      - replays presented at the select stage
    * - 11
-     - loads dropped by a flush in the port queues, the lookup stages, the replay lane and the
-       parked-load buffer
+     - loads dropped by a flush in the port queues, the lookup stages, the replay register and
+       lane, and the parked-load buffer. A load answered in the cycle after the flush is not
+       counted.
    * - 12
      - lost bank slots (release 1.6), at most one a cycle, see below
 
@@ -803,8 +811,9 @@ that starts later is carried out, even while the clear runs. An access in progre
 ``core_rst_n`` falls ends with ``pslverr``, or completes normally if its answer crossed before the
 pclk side saw the reset. Whatever it wrote is reset anyway. An access in progress when
 ``presetn`` falls is abandoned. A write in it has taken effect once or not at all, and reads
-have no side effect. The first access after ``presetn`` ends is carried out normally, with one
-more wait state.
+have no side effect. The first access after ``presetn`` ends is carried out normally. It waits
+two more cycles when its setup phase is sampled at edge R and one more at edge R + 1, because
+``presetn`` is registered and the acknowledge synchronizer starts high (see `Accesses`_).
 
 Where requests meet
 ===================
@@ -882,8 +891,9 @@ Where requests meet
        result is correct, and the error is logged (unit 1, level, way, set) and counted.
    * - parity errors in several places in one cycle
      - One error is logged, bank 0 before bank 1 before the walk cache and, in the walk cache,
-       level 4 before 3 before 2 and way 0 before way 1. OVERFLOW is set when any other error of
-       the cycle is left out, see PERR_LOG. ``EVENT 8`` counts one per STLB bank and
+       level 4 before 3 before 2 and way 0 before way 1. OVERFLOW is set when another reported
+       error of the cycle is left out. The walk cache reports only its first error of a cycle,
+       see PERR_LOG. ``EVENT 8`` counts one per STLB bank and
        one for the walk cache.
    * - a walk-cache lookup and a walk-cache fill
      - The lookup takes the macros, and the fill waits. A fill that is still waiting when the

@@ -340,11 +340,11 @@ the valid bits are flops. Note that the walk cache is tagged by ASID and not by 
 core must invalidate by ASID before it reuses an ASID with a different table.
 
 A walk-cache fill reads the set of its level and then writes the way that already holds its
-tag, else a way with a parity error, else an invalid way, else the way named by the set's
-replacement bit. That bit changes only on fills and points at the way filled less recently.
-Lookups take the macros ahead of fills, and one fill runs at a time, lowest MSHR first. A fill
-that has not been taken yet is dropped when the next PTE of its walk returns first, and an
-invalidation drops a fill in progress together with the valid bits.
+tag, else the lower way with a parity error, else the lower invalid way, else the way named by
+the set's replacement bit. That bit changes only on fills and points at the way filled less
+recently. Lookups take the macros ahead of fills, and one fill runs at a time, lowest MSHR
+first. A fill that has not been taken yet is dropped when the next PTE of its walk returns
+first, and an invalidation drops a fill in progress together with the valid bits.
 
 With ``CTRL.WC_EN`` low, every walk starts at the root, and the walker neither looks up nor
 fills the walk cache. The entries stay as they are, and an invalidation still clears them.
