@@ -204,9 +204,14 @@ foreach entry $sram_gates {
   # A tap that is still late hangs on a net far from the gate and drives a long wire. Its buffer is
   # then also tried halfway, where it splits that wire. Taps that are not late stay beside the
   # driver, because a buffer halfway puts that wire on the tree net instead.
+  # The tap trunk is the exception. It feeds most of the twenty taps, and wire put on it slows every
+  # tap on it, where the arrival measured here sees only the taps placed so far: with the far bank
+  # taps halfway, its wire reached 200 um and those taps came 30 to 37 ps after the trunk buffer. A
+  # tap on the trunk keeps its buffer beside the trunk and drives its long wire alone.
   if {[lindex $best 1] > $target + $sram_offset_tolerance} {
     foreach candidate $ranked {
       lassign $candidate net distance driver_x driver_y
+      if {[$net getName] eq "sram_tap_clock"} continue
       $input disconnect
       $input connect $net
       set x [expr {round(($driver_x + $gate_x) / 2.0)}]
