@@ -283,7 +283,7 @@ age-cases:
 images: picture
 	convert $(REPORTS)/final.png -resize 300x -colors 64 doc/images/layout.png
 	convert $(REPORTS)/4_place.png -resize 420x -colors 64 runs/images/placed.png
-	convert $(REPORTS)/final.png -resize 450x -colors 64 runs/images/layout_1_7.png
+	convert $(REPORTS)/final.png -resize 450x -colors 64 runs/images/layout_1_8.png
 
 # The test command of CI: sign-off's function checks, the flow through global placement and the
 # checks on the placed design, each counted in the closing line

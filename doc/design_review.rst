@@ -18,7 +18,8 @@ to R35 are the findings of the same kind of review of the release 1.5 clock stru
 review of the release 1.6 functional ECO (*Release 1.6 functional ECO* of the plan review). Rows
 R41 to R45 are the findings of the same kind of reading of the release 1.7 respin (*Release 1.7
 respin* of the plan review), and rows R46 to R49 of the reading of the release 1.7.1 testbench
-plan (*Release 1.7.1 testbench* of the plan review). Each fix is part of
+plan (*Release 1.7.1 testbench* of the plan review). Row R50 is a counting fault of the 1.7.1
+RTL that a run of single flushes, timed around the last R beat of a walk, brought out. Each fix is part of
 the *Seaside-STLB specification*. Bench runs are named by their plusarg, and
 model properties by name.
 
@@ -544,6 +545,16 @@ model properties by name.
      - A unit bench of the event logic under ``tb/`` runs under make and in CI, and is seen to fail
        on saturating and stopping counters.
      - ``make wrap-bench`` and ``make wrap-bench-variants`` in CI (210 mismatches on each bad copy).
+   * - R50
+     - A flush that names a load while it sits in the replay register drops it, but ``EVENT 11``
+       does not count it, because the drop term was taken from the replay valid after the flush
+       compare and was always 0. A RAS or profiling reader sees one drop too few.
+     - medium
+     - The replay lane counts the drop from the register's valid before the flush compare
+       (``replay_held``). Every other place that drops a load counts it before its compare.
+     - ``+test=flush``: one load parked on a walk, flushed 0 to 12 cycles after its leaf R beat,
+       ``EVENT 11`` compared after each flush; the 1.7.1 RTL fails it at 4 cycles (*Release 1.8
+       layout*).
 
 The plan first gave each MSHR three merge comparators for the read stage. One is enough, because
 the read stage holds at most one lookup per bank and an MSHR's ``VPN[0]`` names its bank. The RTL

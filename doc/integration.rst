@@ -8,8 +8,10 @@ it as a hard macro, 96 times, on the same product stack, which ends at M7. The b
 standard cells and 20 SRAM macros. Its function and ports are described in the
 `Seaside-STLB specification <plan.rst>`_ and `Seaside-STLB ports and registers <interface.rst>`_.
 
-Release 1.7.1 is release 1.7 signed off again with a stronger testbench, and it changes no view
-that the chip takes (`Release 1.7.1`_ below). Release 1.7 is a respin of release 1.6 in the same
+Release 1.8 is a respin of release 1.7.1 in the same slot with the same abstract and register
+map, with ``EVENT 11`` corrected, and what it changes for the chip and for software is in
+`Release 1.8`_ below. Release 1.7.1 is release 1.7 signed off again with a stronger testbench, and
+it changes no view that the chip takes (`Release 1.7.1`_ below). Release 1.7 is a respin of release 1.6 in the same
 slot with the same abstract and register map, and what it changes for the chip is in `Release
 1.7`_ below. Release 1.6 is the block of release
 1.5 with one more event counter, built as an ECO on the 1.5 layout in the same slot with the same
@@ -467,6 +469,70 @@ The port slacks are compared without clock reconvergence credit. The credit depe
 reference register sits in the tree, and sign-off's source SDC takes a bank register at SS and a
 walk-cache register at FF. With the credit, single port slacks move by up to 12.6 ps at FF
 (``axi_arvalid`` setup), though the worst slacks do not.
+
+Release 1.8
+===========
+
+Release 1.8 changes one count. ``EVENT 11`` now counts a load that a flush drops while it sits in
+the replay register, whose output is the replay at the select stage; 1.7 dropped the load
+correctly but left it out of the count. Software that reads ``EVENT 11`` sees up to one more drop
+per flush that meets a replay. No port, cycle, register address or other counter changes
+(*Seaside-STLB ports and registers*, Event counters).
+
+The block was laid out again from synthesis on the 1.7 flow, with one change at the clock tree
+stage: taps on the SRAM tap trunk stay beside it (*Release 1.8 layout* in the runs). The abstract
+LEF ``stlb.lef`` is byte-identical to 1.7's (and so to 1.5's). The figures below come from the
+whole sign-off (*Release 1.8 sign-off*) and from ``make views``, ``make views-check``, ``make
+views-compare`` and ``make views-report`` on a build with the same DEF and netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - netlist, DEF, GDS, SPEF
+     - New, from the respin.
+   * - timing models
+     - The four Liberty models are new. Each stays within 2 ps of the block at its compared ports
+       (``make views-compare``, largest difference 0.42 ps).
+   * - hand-off SDCs
+     - New files of the same names and budgets, with the new mean clock arrivals and reference
+       registers.
+   * - clock latency
+     - The mean ``core_clk`` register arrival behind the pin is 183.2 ps at SS and 123.4 ps at FF
+       (1.7: 187.9 and 126.8 ps), and the model's latency is 132.3 to 215.6 ps at SS and 86.0 to
+       156.7 ps at FF. The ``pclk`` mean is 61.8 ps at SS and 42.3 ps at FF (60.5 and 40.7 ps).
+
+What holds from 1.7: the slot (134.352 x 280.800 um), every pin and its layer, the M7 supply
+straps and their offsets, the port names and budgets, the clocks and their periods, the reset and
+scan scheme, and the register map. The static drop is 4.19 mV on VDD (0.60%) and 6.42 mV on VSS
+(0.92%), so the chip may take 2.08% of the 3% budget on the worse supply, VSS, against 2.00% on VDD
+with 1.7. The functional SS model leaves 66.3 ps of hold room at the lookup inputs against the
+mean arrival (60.2 ps in 1.7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.8
+     - Release 1.7
+   * - setup / hold slack, worst over modes and corners
+     - +55.3 ps (SS) / +6.8 ps (FF)
+     - +45.3 / +9.6 ps
+   * - power at TT on the workload (estimate), clock power
+     - 90.8 mW, 3.34 mW
+     - 90.7 mW, 3.21 mW
+   * - ``core_clk`` insertion, SS / FF (own clock script)
+     - 237.2 / 163.3 ps
+     - 243.4 / 165.9 ps
+   * - ``core_clk`` skew over the flops, SS / FF
+     - 23.3 / 32.1 ps
+     - 24.6 / 28.6 ps
+   * - ``scan_en`` in shift, worst slack at SS / FF (own script)
+     - +187.3 / +72.1 ps
+     - +165.1 / +61.6 ps
 
 Release 1.7.1
 =============

@@ -615,7 +615,11 @@ driver so that the tree sees only its input, and the one whose macro arrival com
 aim is kept. A tap that is still later than the tolerance hangs on a net far from its gate, and
 its buffer is then also tried halfway to the gate, where it splits the long wire. Only such taps
 are tried there, because a buffer halfway puts its wire on the tree net, which was the cause of
-the 1.0 tree's delay (*Release 1.3 clock tree* in the runs). The aim is the mean arrival at the registers that drive the macro's address, less
+the 1.0 tree's delay (*Release 1.3 clock tree* in the runs). A tap on the SRAM tap trunk (see
+`Clock structure of release 1.5`_) is never tried halfway: the trunk feeds most of the taps,
+and wire put on it slows every tap on it, where the trial sees only the taps placed before. With
+the far bank taps halfway, the trunk's wire reached 200 um and the far taps switched 30 to 37 ps
+after the trunk buffer (*Release 1.8 layout* in the runs). The aim is the mean arrival at the registers that drive the macro's address, less
 50 ps, measured at the macro pin, so the gate's clock pin sees the edge earlier still, by the
 gate's delay (about 80 to 100 ps early at SS).
 
@@ -2401,3 +2405,19 @@ testbench where the 1.7 bench left mutants alive or gaps open (*Release 1.7.1 mu
 
 The access time of back-to-back APB accesses, which the 1.7 RTL already had, is now given in
 *Seaside-STLB ports and registers*.
+
+Release 1.8
+-----------
+
+Release 1.8 is a respin on the 1.7 outline, pins, grid, macros and abstract with one RTL change.
+``EVENT 11`` counts a load that a flush drops in the replay register: the MSHR file gives the
+register's valid before the flush compare to the replay lane, which counts the drop there (see
+`Flush`_). In 1.7 that term was taken after the compare and was always 0, so a flush that acted
+while the dropped load sat in the register was counted nowhere. No other function, port or cycle
+changes, and the port queues, bank lanes, replay lane and parked-load buffer already counted their
+drops before the flush compare. ``+test=flush`` flushes one parked load in each cycle from the
+leaf R beat of its walk to past its response and checks ``EVENT 11`` after each flush.
+
+The clock tree stage no longer tries a tap on the SRAM tap trunk halfway to its gate (see `SRAM
+clock gates`_). The first layout of the changed RTL on the 1.7 flow left a bank 1 macro 22.0 ps
+late at SS, and with the rule the worst macro lands within 11.9 ps (*Release 1.8 layout*).

@@ -2,8 +2,9 @@
 Seaside-STLB releases
 =====================
 
-Release 1.7.1 (commit 3a0a34e) is the current release: the layout of release 1.7 signed off with
-a stronger testbench (*Release 1.7.1 sign-off* in the runs). ``make signoff`` at that commit
+Release 1.8 is the current release: release 1.7.1 with ``EVENT 11``
+corrected, laid out again and signed off at 1.0 GHz (*Release 1.8 sign-off* in the runs). Release
+1.7.1 (commit 3a0a34e) is the layout of release 1.7 signed off with a stronger testbench. ``make signoff`` at that commit
 rebuilds the 1.7 final database byte for byte and signs it off (*Release 1.7.1 rebuild and CI*). Release 1.7 (commit 6978a94) is a respin of
 release 1.6 on the 1.5 outline
 and abstract, with ``EVENT 12`` rolled into the RTL and the testbench and the setup margin given
@@ -26,6 +27,71 @@ that gates each SRAM's clock and builds the clock tree again, with the function 
 made in metal only, and ``make signoff`` in a clone at that commit rebuilds both 1.0 and 1.1
 (*Release 1.1 rebuild*). Release 1.0 is rebuilt the same way from its own release commit 5e04162
 (*Release rebuild*).
+
+Release 1.8
+===========
+
+Release 1.8 is release 1.7.1 with one RTL change and a new layout. ``EVENT 11`` counts a load that
+a flush drops in the replay register, which 1.7 dropped without counting (review row R50). The
+specification and *Seaside-STLB ports and registers* also state the ``inv_done`` time of a full
+scan by its mechanism,
+the access time of the first APB access after ``presetn``, and five definitions that were silent
+(``PERR_LOG.OVERFLOW`` for a second walk-cache error, ``EVENT 3``, ``EVENT 5``, ``EVENT 11`` for a
+load answered in the cycle after a flush, and the walk-cache fill's way); the RTL already behaved
+so. The bench gains the flush-count case in ``+test=flush``, which fails on the 1.7.1 RTL.
+
+The layout was built again from synthesis on the 1.7 flow with one change at the clock tree
+stage: a tap on the SRAM tap trunk is no longer placed halfway to its gate, which kept the trunk's
+wire short and the far bank macros within the offset tolerance (*Release 1.8 layout*). The slot,
+pins, grid, macros and abstract are those of 1.7. What the chip changes is in *Release 1.8* of the
+integration notes. No ECO was made for this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.8
+     - Release 1.7.1 (the 1.7 layout)
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed (*Release 1.8 sign-off*, commit fcb429a, record written)
+     - SIGNOFF PASS, 28 checks passed
+   * - setup at SS, hold at FF
+     - +55.3 ps, +6.8 ps
+     - +45.3 ps, +9.6 ps
+   * - power at TT on the workload (estimate), clock
+     - 90.8 mW, 3.34 mW
+     - 90.7 mW, 3.21 mW
+   * - static drop VDD / VSS
+     - 4.19 / 6.42 mV
+     - 7.02 / 4.72 mV
+   * - insertion, skew at SS (own clock script)
+     - 237.2 ps, 23.3 ps
+     - 243.4 ps, 24.6 ps
+   * - SRAM clock offsets at SS
+     - within 11.9 ps of 50 ps
+     - within 10.3 ps
+   * - hold cells
+     - 1,073
+     - 1,024
+   * - bench and gate-level runs, coverage
+     - 12 of 12, 24 of 24; 99.65% lines, 99.50% branches
+     - the same
+   * - mutants of sign-off's draw, all and control
+     - 28 of 30, 20 of 20 (survivors 13 and 18, proved)
+     - the same
+
+Open in release 1.8:
+
+* AXI out is 46.4 ps below 1.5 in our extraction (+118.7 ps), lower than in 1.7, and its path
+  was not taken apart; other registers is 19.6 ps below 1.4. No other class is more than 10 ps
+  below 1.5.
+* Hold at FF is +6.8 ps at sign-off, above the 5.3 ps margin but below 1.7's +9.6 ps, on a scan
+  input.
+* The drop on VSS rose to 6.42 mV at a trunk buffer, and the cause was not analysed.
+* The tap placement was changed and judged on this one layout; how far the SRAM offsets stay
+  within the tolerance on later RTL changes is not known (R33).
+* The open items of 1.7.1 stand, CI time among them.
 
 Release 1.7.1
 =============

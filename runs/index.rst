@@ -639,6 +639,27 @@ that sign-off judges.
      - 0 (sampled windows)
      - 8,160 (sign-off)
      - `Release 1.7.1 rebuild and CI <49_release_1_7_1_rebuild.rst>`_
+   * - release 1.8 layouts: the EVENT 11 change on the 1.7 flow, trials t1 to t3 of the SRAM tap
+       trunk, the release flow
+     - 5a03239 to fcb429a
+     - GDS and own checks; the 1.7 flow fails the SRAM offset (22.0 ps), t3 passes every own check
+     - +41.1 (ours, t3)
+     - 0
+     - +9.7 (ours)
+     - not reported
+     - 0 (router's check)
+     - 8,202 (sign-off)
+     - `Release 1.8 layout <50_release_1_8_layout.rst>`_
+   * - release 1.8 sign-off, ``--record``
+     - fcb429a
+     - whole sign-off, SIGNOFF PASS, 28 passed, 35.9 min
+     - +55.3 (sign-off)
+     - 0
+     - +6.8
+     - 0
+     - 0 (sampled windows)
+     - 8,202 (sign-off)
+     - `Release 1.8 sign-off <51_release_1_8_signoff.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
