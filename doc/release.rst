@@ -2,8 +2,10 @@
 Seaside-STLB releases
 =====================
 
-Release 1.8 is the current release: release 1.7.1 with ``EVENT 11``
-corrected, laid out again and signed off at 1.0 GHz (*Release 1.8 sign-off* in the runs). Release
+Release 1.8 (commit 430bebc) is the current release: release 1.7.1 with ``EVENT 11`` corrected,
+laid out again and signed off at 1.0 GHz (*Release 1.8 sign-off* in the runs). ``make signoff``
+at that commit rebuilds its layout byte for byte but the GDS dates and signs it off (*Release 1.8
+rebuild and CI*). Release
 1.7.1 (commit 3a0a34e) is the layout of release 1.7 signed off with a stronger testbench. ``make signoff`` at that commit
 rebuilds the 1.7 final database byte for byte and signs it off (*Release 1.7.1 rebuild and CI*). Release 1.7 (commit 6978a94) is a respin of
 release 1.6 on the 1.5 outline
@@ -91,7 +93,9 @@ Open in release 1.8:
 * The drop on VSS rose to 6.42 mV at a trunk buffer, and the cause was not analysed.
 * The tap placement was changed and judged on this one layout; how far the SRAM offsets stay
   within the tolerance on later RTL changes is not known (R33).
-* The open items of 1.7.1 stand, CI time among them.
+* CI takes 21.1 minutes in a fresh clone of 430bebc, over its 20-minute target.
+* The three other mutant draws were not run again on the 1.8 RTL and bench.
+* The open items of 1.7.1 stand.
 
 Release 1.7.1
 =============

@@ -660,6 +660,16 @@ that sign-off judges.
      - 0 (sampled windows)
      - 8,202 (sign-off)
      - `Release 1.8 sign-off <51_release_1_8_signoff.rst>`_
+   * - release 1.8 rebuild: ``make signoff`` in a fresh clone of the release commit; CI
+     - 430bebc
+     - GDS, own checks, views, whole sign-off, SIGNOFF PASS, record 19 of 19, 43.1 min; CI 21.1 min
+     - +55.3 (sign-off)
+     - 0
+     - +6.8
+     - 0
+     - 0 (sampled windows)
+     - 8,202 (sign-off)
+     - `Release 1.8 rebuild and CI <52_release_1_8_rebuild.rst>`_
 
 The bad inputs on which each of the project's own checks was seen to fail are listed in
 `Own checks seen to fail <06_own_checks.rst>`_.
